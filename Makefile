@@ -6,6 +6,7 @@ SIGNOFF_CORES ?= 8
 
 -include model/model.mk
 -include flow/flow.mk
+-include flow/chip.mk
 -include flow/scan.mk
 -include flow/xcheck.mk
 

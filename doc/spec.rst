@@ -438,8 +438,14 @@ alone and the reset synchronizers are bypassed, so no register can pulse a
 reset while patterns shift. ``scan_en`` selects shift. In shift, the SRAMs are
 disabled (MEN low), the capture clock gates are opened by their test enable,
 and ``panel_data[k]`` carries scan output ``k`` while ``host_code[k]`` is scan
-input ``k`` (``k = 0`` to 7). Chain 0 holds the host_clk domain and chains 1 to
-7 the core_clk domain. The shift clock is 25 MHz on core_clk and host_clk.
+input ``k`` (``k = 0`` to 7). Each scan input reaches its chain's first flop
+through an AND gate with ``scan_en``, so the host bus drives no scan data pin
+in functional mode. Chain 0 holds the host_clk domain and chains 1 to
+7 the core_clk domain. The shift clock is 25 MHz on core_clk and host_clk,
+both from one tester edge. The tester drives its inputs between 2 ns and 20 ns
+after that edge and samples the outputs 10 ns before the next one. It holds
+rst_n high while patterns shift, and asserts or releases it only with both
+clocks stopped, so the shift timing has no reset path.
 Because the receiver reset does not reach the host domain in test mode, a
 receiver reset set there keeps the core side held (``RX_IN_RESET`` high) until
 rst_n.

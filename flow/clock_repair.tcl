@@ -51,8 +51,12 @@ proc mean_arrival {iterms} {
 # Hang a clock pin on the lowest tree net above a reference register at which
 # it arrives no later than target_ns plus 0.1 ns, trying each net on the way
 # up that has room under the fanout limit of 8, then add buffers in front of
-# the pin until it is within 0.1 ns of the target.
+# the pin until it is within 0.1 ns of the target. The pin takes its clock
+# through a tap buffer at the tree net's driver, so that the shared net
+# carries one buffer input and not the wire to a distant macro, and the pins
+# hung earlier keep their arrivals.
 proc attach_clock_pin {iterm reference target_ns} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
     set chosen ""
     set net [$reference getNet]
     while {$net ne "NULL"} {
@@ -64,10 +68,17 @@ proc attach_clock_pin {iterm reference target_ns} {
             }
             $iterm connect $net
             estimate_parasitics -placement
+            lassign [$driver getAvgXY] found x y
+            insert_buffer -net [$net getName] -load_pins [list [iterm_name $iterm]] \
+                -buffer_cell sg13g2_buf_8 -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+                -buffer_name clock_lead_tap -net_name clock_lead_tap
+            estimate_parasitics -placement
             if {[arrival $iterm] <= $target_ns + 0.1} {
                 set chosen $net
                 break
             }
+            strip_lead_buffers $iterm
+            $iterm disconnect
         }
         set input [[$driver getInst] findITerm A]
         if {$input eq "NULL"} break
@@ -77,7 +88,6 @@ proc attach_clock_pin {iterm reference target_ns} {
         utl::error FLW 940 "no tree net reaches [iterm_name $iterm] by $target_ns ns"
     }
 
-    set units [[ord::get_db_block] getDbUnitsPerMicron]
     lassign [$iterm getAvgXY] found x y
     set location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
     set added 0
@@ -92,12 +102,31 @@ proc attach_clock_pin {iterm reference target_ns} {
         [iterm_name $iterm] [$chosen getName] $added [arrival $iterm] $target_ns]
 }
 
+# take off the tap and delay buffers in front of a clock pin
+proc strip_lead_buffers {iterm} {
+    while {1} {
+        set net [$iterm getNet]
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match "clock_lead_*" [[$driver getInst] getName]] ||
+            [net_fanout $net] != 1} {
+            return
+        }
+        set buffer [$driver getInst]
+        set upstream [[$buffer findITerm A] getNet]
+        $iterm disconnect
+        $iterm connect $upstream
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+}
+
 set block [ord::get_db_block]
 
 # SRAM clock lead
 # Each SRAM clock pin joins the tree 1.0 ns ahead of the registers that drive
 # the SRAM's inputs, which covers its input hold and adds to the read margin.
 set lead_ns 1.0
+set lead_clocks [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set name [$inst getName]
@@ -113,6 +142,27 @@ foreach inst [$block getInsts] {
     }
     set target [expr {[mean_arrival $clocks] - $lead_ns}]
     attach_clock_pin [$inst findITerm A_CLK] [lindex $clocks 0] $target
+    dict set lead_clocks $name $clocks
+}
+
+# Each pin that joins a tree net slows the pins hung on it before, so the
+# leads are measured again with every SRAM attached, and a pin more than
+# 0.1 ns off its target is taken off with its delay buffers and hung again.
+for {set pass 2} {$pass <= 4} {incr pass} {
+    estimate_parasitics -placement
+    set moved 0
+    dict for {name clocks} $lead_clocks {
+        set iterm [[$block findInst $name] findITerm A_CLK]
+        set target [expr {[mean_arrival $clocks] - $lead_ns}]
+        set error [expr {[arrival $iterm] - $target}]
+        if {abs($error) <= 0.1} continue
+        utl::info FLW 943 [format "pass %d: %s is %.3f ns off its target %.3f, hung again" \
+            $pass $name $error $target]
+        strip_lead_buffers $iterm
+        attach_clock_pin $iterm [lindex $clocks 0] $target
+        incr moved
+    }
+    if {$moved == 0} break
 }
 
 # forwarded panel clock

@@ -13,7 +13,7 @@ orfs := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(flow_config
 openroad_batch := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 flow_var = $(shell $(orfs) print-$(1) | sed -n 's/^$(1): //p')
 
-.PHONY: synth floorplan global_place place cts global_route route final gds chip flow-ci \
+.PHONY: synth floorplan global_place place cts global_route route eco final gds chip flow-ci \
     flow-image check-ci check-ci-bad check-floorplan check-floorplan-bad check-duty-cycle \
     check-duty-cycle-bad check-clock-lead check-clock-lead-bad flow-faults flow-force signoff
 
@@ -90,10 +90,15 @@ place: $(flow_results)/3_place.odb $(flow_reports)/place_timing.rpt
 
 # clock trees, timing repair on the built tree
 $(flow_keys)/cts.key: $(flow_keys)/place.key flow-force
-	$(call refresh_key,cts,$(flow_keys)/place.key)
+	$(call refresh_key,cts,$(flow_keys)/place.key constraints/func.sdc constraints/shift.sdc flow/shift_hold.tcl)
 
+# the tree and func repair, then hold repair in shift mode on the same tree
 $(flow_results)/4_cts.odb: $(flow_keys)/cts.key | $(flow_results)/3_place.odb
 	$(orfs) do-4_1_cts do-4_cts
+	mv $(flow_results)/4_cts.odb $(flow_results)/4_1_func.odb
+	$(orfs) run RUN_SCRIPT=$(abspath flow/shift_hold.tcl) SHIFT_SDC=$(abspath constraints/shift.sdc) \
+	    RUN_LOG_NAME_STEM=4_2_shift_hold
+	test -f $(flow_results)/4_cts.odb
 
 cts: $(flow_results)/4_cts.odb
 
@@ -110,14 +115,31 @@ global_route: $(flow_results)/5_1_grt.odb
 $(flow_keys)/route.key: $(flow_keys)/grt.key flow-force
 	$(call refresh_key,route,$(flow_keys)/grt.key)
 
-$(flow_results)/5_route.odb: $(flow_keys)/route.key | $(flow_results)/5_1_grt.odb
+$(flow_results)/5_3_routed.odb: $(flow_keys)/route.key | $(flow_results)/5_1_grt.odb
 	$(orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	mv $(flow_results)/5_route.odb $@
 
-route: $(flow_results)/5_route.odb
+route: $(flow_results)/5_3_routed.odb
+
+# ECO on the routed chip with sign-off's parasitics of it
+eco_spef := build/signoff/eco_parasitics/parasitics
+
+$(flow_keys)/eco.key: $(flow_keys)/route.key flow-force
+	$(call refresh_key,route,$(flow_keys)/route.key flow/route_eco.tcl eco)
+
+$(flow_results)/5_route.odb: $(flow_keys)/eco.key | $(flow_results)/5_3_routed.odb
+	signoff run signoff/quetta.toml --only parasitics -D final=$(flow_results)/5_3_routed.odb \
+	    --out build/signoff/eco_parasitics -j $(FLOW_THREADS) || true
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do test -s $(eco_spef)/$$corner.spef || exit 1; done
+	$(orfs) run RUN_SCRIPT=$(abspath flow/route_eco.tcl) ECO_SPEF_DIR=$(abspath $(eco_spef)) \
+	    ECO_HOLD_MARGIN=0.05 CORNERS="slow typ fast" RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
+
+eco: $(flow_results)/5_route.odb
 
 # final database, netlist, parasitics and GDS
-$(flow_keys)/final.key: $(flow_keys)/route.key flow-force
-	$(call refresh_key,final,$(flow_keys)/route.key)
+$(flow_keys)/final.key: $(flow_keys)/eco.key flow-force
+	$(call refresh_key,final,$(flow_keys)/eco.key)
 
 $(flow_results)/6_final.odb: $(flow_keys)/final.key | $(flow_results)/5_route.odb
 	$(orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -128,26 +150,6 @@ $(flow_results)/6_final.gds: $(flow_results)/6_final.odb
 final: $(flow_results)/6_final.odb
 gds: $(flow_results)/6_final.gds
 
-# seal ring and density fill in the top cell of the streamed GDS
-# The kit's filler runs without its Activ and GatPoly step, which does not end
-# in reasonable time on a die of this size.
-chip_gds := $(flow_results)/quetta_chip.gds
-kit_klayout := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-kit_klayout_env := KLAYOUT_PATH=$(kit_klayout) PDK=ihp-sg13g2
-
-$(chip_gds): $(flow_results)/6_final.gds flow/seal_ring.py flow/fill_flatten.py
-	$(kit_klayout_env) klayout -n sg13g2 -zz -r flow/seal_ring.py -rd die="$(call flow_var,DIE_AREA)" \
-	    -rd input=$< -rd output=$(flow_results)/6_sealed.gds > $(flow_reports)/seal_ring.log 2>&1
-	$(kit_klayout_env) klayout -n sg13g2 -zz -r $(kit_klayout)/tech/scripts/filler.py \
-	    -rd output_file=$(flow_results)/6_filled.gds -rd no_activ $(flow_results)/6_sealed.gds \
-	    > $(flow_reports)/filler.log 2>&1
-	klayout -zz -r flow/fill_flatten.py -rd input=$(flow_results)/6_filled.gds -rd output=$@.new \
-	    > $(flow_reports)/fill_flatten.log 2>&1
-	mv $@.new $@
-	tail -1 $(flow_reports)/seal_ring.log
-	tail -8 $(flow_reports)/fill_flatten.log
-
-chip: $(chip_gds)
 
 # layout picture of the placed chip
 runs/placement.png: $(flow_results)/3_place.odb flow/layout_dump.tcl flow/layout_image.py
@@ -263,6 +265,7 @@ flow-faults: check-ci-bad check-floorplan-bad check-duty-cycle-bad check-clock-l
 # whole sign-off run on the routed chip, then the project's own checks; every
 # part runs, and the target fails if any of them does
 final_odb := $(flow_results)/6_final.odb
+chip_gds := $(flow_results)/quetta_chip.gds
 final_spef := $(flow_results)/6_final.spef
 
 signoff: $(chip_gds)

@@ -94,4 +94,44 @@ connect_by_abutment
 
 place_bondpad -bond bondpad_70x70 u_pad_* -offset [list 5.0 -70.0]
 
+# Signals stay on Metal1 to Metal5, ports included. The bond pad and the pad
+# cell join the port's net on TopMetal2 inside their own cells, so each
+# port's pin is drawn on the pad cell's Metal5 shape of its pad pin instead
+# of on the bond pad.
+set block [ord::get_db_block]
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set shape ""
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] ne "pad" || ![string match "sg13g2_IOPad*" [[[$iterm getInst] getMaster] getName]]} continue
+        # the pad pin has one rectangle, repeated on Metal2 to TopMetal2
+        set has_metal5 0
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] eq $metal5} {
+                    set has_metal5 1
+                }
+            }
+        }
+        if {$has_metal5} {
+            set box [$iterm getBBox]
+            set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {$shape eq ""} {
+        utl::error FLW 930 "port [$bterm getName] reaches no Metal5 shape of a pad pin"
+    }
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $metal5 {*}$shape
+    $bpin setPlacementStatus FIRM
+    incr moved
+}
+utl::info FLW 931 "$moved port pins drawn on Metal5 at their pad pins"
+
 remove_io_rows

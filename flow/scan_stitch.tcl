@@ -240,9 +240,22 @@ dict for {first second} $followers {
 # stitch
 # Nets that lose their last load here come from tie cells, which are removed
 # with them.
+# Each chain's scan input passes an AND gate with scan_en ahead of its head,
+# so that func mode's scan_en = 0 holds the heads' SCD pins at 0 and host_code
+# reaches no scan data pin outside shift. The gate stands at the head flop and
+# is legalized with the rest.
 set released {}
+set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set previous [lindex $scan_in $chain]
+    set head_flop [lindex [dict get $chains $chain] 0]
+    set gate [odb::dbInst_create $block $gate_master scan_in_gate_$chain]
+    set gated [odb::dbNet_create $block scan_in_gated_$chain]
+    [$gate findITerm A] connect [lindex $scan_in $chain]
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm X] connect $gated
+    $gate setLocation {*}[$head_flop getLocation]
+    $gate setPlacementStatus PLACED
+    set previous $gated
     set position 0
     foreach inst [dict get $chains $chain] {
         foreach {pin net} [list SCD $previous SCE $scan_enable] {
@@ -314,4 +327,4 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 }
 close $description
-utl::info FLW 972 "scan chains written to $chain_file, $ties tie cells removed"
+utl::info FLW 972 "scan chains written to $chain_file, $ties tie cells removed, $chain_count scan input gates added"

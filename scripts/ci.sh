@@ -24,7 +24,7 @@ step() {
     fi
 }
 
-step signoff_function signoff run signoff/quetta.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci
+step signoff_function signoff run signoff/quetta.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci
 step model make model
 step model_agreement python3 scripts/check_model_agreement.py build/signoff/ci
 step xcheck make xcheck

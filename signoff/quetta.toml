@@ -51,7 +51,7 @@ name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 modes = ["shift"]
 scheme = "other"
 from = ["host_code", "rst_n", "u_core.u_receiver.host_running"]
-reason = "shift mode only: host_code carries scan data into chain 0 and the pad reset reaches every domain directly under test_mode; no functional transfer"
+reason = "shift mode only: host_code carries scan data into the chains of both domains, and the pad reset reaches every domain directly under test_mode, held high while patterns shift; no functional transfer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -80,3 +80,6 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = []
 stage = "layout"
 reason = "flip-flops become scan flip-flops at the floorplan and the chains are stitched after placement; the scan-out muxes in front of panel_data[7:0] get the chain tails then"
+
+[decks]
+extra_rules = false
