@@ -127,10 +127,12 @@ eco_spef := build/signoff/eco_parasitics/parasitics
 $(flow_keys)/eco.key: $(flow_keys)/route.key flow-force
 	$(call refresh_key,route,$(flow_keys)/route.key flow/route_eco.tcl eco)
 
-$(flow_results)/5_route.odb: $(flow_keys)/eco.key | $(flow_results)/5_3_routed.odb
-	signoff run signoff/quetta.toml --only parasitics -D final=$(flow_results)/5_3_routed.odb \
+$(eco_spef)/slow_1p08V_125C.spef: $(flow_results)/5_3_routed.odb
+	signoff run signoff/quetta.toml --only parasitics -D final=$< \
 	    --out build/signoff/eco_parasitics -j $(FLOW_THREADS) || true
 	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do test -s $(eco_spef)/$$corner.spef || exit 1; done
+
+$(flow_results)/5_route.odb: $(flow_keys)/eco.key $(eco_spef)/slow_1p08V_125C.spef | $(flow_results)/5_3_routed.odb
 	$(orfs) run RUN_SCRIPT=$(abspath flow/route_eco.tcl) ECO_SPEF_DIR=$(abspath $(eco_spef)) \
 	    ECO_HOLD_MARGIN=0.05 CORNERS="slow typ fast" RUN_LOG_NAME_STEM=5_4_eco
 	test -f $@
@@ -270,7 +272,7 @@ final_spef := $(flow_results)/6_final.spef
 
 signoff: $(chip_gds)
 	status=0; \
-	signoff run signoff/quetta.toml -j $(FLOW_THREADS) --out build/signoff/quetta || status=1; \
+	signoff run signoff/quetta.toml -j $(FLOW_THREADS) --out build/signoff/quetta $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(final_odb) || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory check-clock-lead LEAD_ODB=$(final_odb) LEAD_SPEF=$(final_spef) || status=1; \

@@ -27,6 +27,83 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# SRAM clock lead
+# Each bank's clock pin is brought within 0.9 to 1.1 ns of lead on its
+# launching registers, the window that scripts/check_clock_lead.tcl allows
+# less 0.1 ns, by taking off or adding delay buffers in front of the pin. The
+# new short nets are estimated, the rest keep sign-off's parasitics.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc sram_lead {clock launch} {
+    sta::worst_slack -max
+    set total 0.0
+    foreach pin $launch {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $launch] - [get_property $clock arrival_max_rise]}]
+}
+
+set lead_nets {}
+sta::worst_slack -max
+foreach sram [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_2048x64_c2_bm_bist" *] {
+    set name [get_full_name $sram]
+    set clock [get_pins -of_objects $sram -filter "name == A_CLK"]
+    set inputs [lsearch -all -inline -regexp [lmap pin [get_pins -of_objects $sram -filter "direction == input"] \
+        {get_full_name $pin}] {/A_(ADDR|DIN|MEN|WEN|REN)}]
+    set launch {}
+    foreach start [get_fanin -to [get_pins $inputs] -startpoints_only -flat] {
+        if {![catch {get_property $start is_register_clock} is_clock] && $is_clock} {
+            lappend launch $start
+        }
+    }
+    set iterm [sta::sta_to_db_pin $clock]
+    set before [sram_lead $clock $launch]
+
+    while {[sram_lead $clock $launch] < 0.9} {
+        set net [$iterm getNet]
+        set driver [net_driver $net]
+        if {![string match "clock_lead_delay*" [$driver getName]] || [llength [$net getITerms]] != 2} break
+        set upstream [[$driver findITerm A] getNet]
+        $iterm disconnect
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        $iterm connect $upstream
+        lappend lead_nets $upstream
+    }
+
+    set units [$block getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] found x y
+    set location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+    set added 0
+    while {$added < 8 && [sram_lead $clock $launch] > 1.1} {
+        set excess [expr {[sram_lead $clock $launch] - 1.0}]
+        insert_buffer -net [[$iterm getNet] getName] -load_pins [list [get_full_name $clock]] \
+            -buffer_cell sg13g2_buf_2 -location $location -buffer_name clock_lead_delay -net_name clock_lead
+        incr added
+        if {1.0 - [sram_lead $clock $launch] > $excess} {
+            set net [$iterm getNet]
+            set driver [net_driver $net]
+            set upstream [[$driver findITerm A] getNet]
+            $iterm disconnect
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            $iterm connect $upstream
+            incr added -1
+            break
+        }
+    }
+    utl::info FLW 953 [format "%s leads by %.3f ns, %.3f after the ECO with %d buffers added" \
+        $name $before [sram_lead $clock $launch] $added]
+}
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 repair_timing -setup -setup_margin 0 -verbose
@@ -54,7 +131,7 @@ foreach inst $kept {
     $inst setPlacementStatus PLACED
 }
 
-set nets {}
+set nets $lead_nets
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
