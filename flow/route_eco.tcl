@@ -51,7 +51,27 @@ proc sram_lead {clock launch} {
     return [expr {$total / [llength $launch] - [get_property $clock arrival_max_rise]}]
 }
 
+# Tap and delay buffers that the tree stage left without a load are removed,
+# and with them any buffer that only fed a removed one.
 set lead_nets {}
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match "*clock_lead_*" $name]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        lappend lead_nets [$input getName]
+        utl::info FLW 955 "unloaded clock buffer $name removed"
+        incr removed
+    }
+}
 sta::worst_slack -max
 foreach sram [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_2048x64_c2_bm_bist" *] {
     set name [get_full_name $sram]
@@ -67,23 +87,45 @@ foreach sram [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_2048x64
     set iterm [sta::sta_to_db_pin $clock]
     set before [sram_lead $clock $launch]
 
+    # too little lead: delay buffers come off first, then the tap buffer
+    # takes its clock one tree level higher, at most three times
+    set raised 0
     while {[sram_lead $clock $launch] < 0.9} {
         set net [$iterm getNet]
         set driver [net_driver $net]
-        if {![string match "clock_lead_delay*" [$driver getName]] || [llength [$net getITerms]] != 2} break
-        set upstream [[$driver findITerm A] getNet]
-        $iterm disconnect
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
-        $iterm connect $upstream
-        lappend lead_nets $upstream
+        if {[string match "*clock_lead_delay*" [$driver getName]] && [llength [$net getITerms]] == 2} {
+            set upstream [[$driver findITerm A] getNet]
+            $iterm disconnect
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            $iterm connect $upstream
+            lappend lead_nets [$upstream getName]
+            continue
+        }
+        if {![string match "*clock_lead_tap*" [$driver getName]] || $raised == 3} break
+        set tap_input [$driver findITerm A]
+        set tree_net [$tap_input getNet]
+        set tree_driver [net_driver $tree_net]
+        if {$tree_driver eq "" || [$tree_driver findITerm A] eq "NULL"} break
+        set parent [[$tree_driver findITerm A] getNet]
+        set loads 0
+        foreach term [$parent getITerms] {
+            if {[$term isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads >= 8} break
+        $tap_input disconnect
+        $tap_input connect $parent
+        lappend lead_nets [$tree_net getName] [$parent getName]
+        incr raised
     }
 
     set units [$block getDbUnitsPerMicron]
     lassign [$iterm getAvgXY] found x y
     set location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
     set added 0
-    while {$added < 8 && [sram_lead $clock $launch] > 1.1} {
+    while {$added < 16 && [sram_lead $clock $launch] > 1.1} {
         set excess [expr {[sram_lead $clock $launch] - 1.0}]
         insert_buffer -net [[$iterm getNet] getName] -load_pins [list [get_full_name $clock]] \
             -buffer_cell sg13g2_buf_2 -location $location -buffer_name clock_lead_delay -net_name clock_lead
@@ -100,8 +142,8 @@ foreach sram [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_2048x64
             break
         }
     }
-    utl::info FLW 953 [format "%s leads by %.3f ns, %.3f after the ECO with %d buffers added" \
-        $name $before [sram_lead $clock $launch] $added]
+    utl::info FLW 953 [format "%s leads by %.3f ns, %.3f after the ECO with %d buffers added, tap raised %d levels" \
+        $name $before [sram_lead $clock $launch] $added $raised]
 }
 
 repair_design -slew_margin 10 -cap_margin 10
@@ -131,7 +173,13 @@ foreach inst $kept {
     $inst setPlacementStatus PLACED
 }
 
-set nets $lead_nets
+set nets {}
+foreach name $lead_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        lappend nets $net
+    }
+}
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
