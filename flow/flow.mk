@@ -14,7 +14,7 @@ openroad_batch := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 flow_var = $(shell $(orfs) print-$(1) | sed -n 's/^$(1): //p')
 
 .PHONY: synth floorplan global_place place cts global_route route eco final gds chip flow-ci \
-    flow-image check-ci check-ci-bad check-floorplan check-floorplan-bad check-duty-cycle \
+    flow-image flow-image-routed check-ci check-ci-bad check-floorplan check-floorplan-bad check-duty-cycle \
     check-duty-cycle-bad check-clock-lead check-clock-lead-bad flow-faults flow-force signoff
 
 # a key file is rewritten only when its digest changes, so make sees a new
@@ -121,20 +121,32 @@ $(flow_results)/5_3_routed.odb: $(flow_keys)/route.key | $(flow_results)/5_1_grt
 
 route: $(flow_results)/5_3_routed.odb
 
-# ECO on the routed chip with sign-off's parasitics of it
-eco_spef := build/signoff/eco_parasitics/parasitics
+# ECO on the routed chip with sign-off's parasitics of it, in two rounds:
+# the second corrects what the estimates of the first round's new nets missed
+eco_run = $(orfs) run RUN_SCRIPT=$(abspath flow/route_eco.tcl) ECO_INPUT=$(1) ECO_OUTPUT=$(2) \
+    ECO_SPEF_DIR=$(abspath build/signoff/$(3)/parasitics) ECO_HOLD_MARGIN=0.05 CORNERS="slow typ fast" \
+    RUN_LOG_NAME_STEM=$(4)
+eco_parasitics = signoff run signoff/quetta.toml --only parasitics -D final=$(1) --out build/signoff/$(2) \
+    -j $(FLOW_THREADS) > build/signoff/$(2).log || true; \
+    for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+        test -s build/signoff/$(2)/parasitics/$$corner.spef || { tail build/signoff/$(2).log; exit 1; }; done
 
 $(flow_keys)/eco.key: $(flow_keys)/route.key flow-force
 	$(call refresh_key,route,$(flow_keys)/route.key flow/route_eco.tcl eco)
 
-$(eco_spef)/slow_1p08V_125C.spef: $(flow_results)/5_3_routed.odb
-	signoff run signoff/quetta.toml --only parasitics -D final=$< \
-	    --out build/signoff/eco_parasitics -j $(FLOW_THREADS) || true
-	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do test -s $(eco_spef)/$$corner.spef || exit 1; done
+build/signoff/eco_parasitics/parasitics/slow_1p08V_125C.spef: $(flow_results)/5_3_routed.odb
+	$(call eco_parasitics,$<,eco_parasitics)
 
-$(flow_results)/5_route.odb: $(flow_keys)/eco.key $(eco_spef)/slow_1p08V_125C.spef | $(flow_results)/5_3_routed.odb
-	$(orfs) run RUN_SCRIPT=$(abspath flow/route_eco.tcl) ECO_SPEF_DIR=$(abspath $(eco_spef)) \
-	    ECO_HOLD_MARGIN=0.05 CORNERS="slow typ fast" RUN_LOG_NAME_STEM=5_4_eco
+$(flow_results)/5_4_eco_1.odb: $(flow_keys)/eco.key build/signoff/eco_parasitics/parasitics/slow_1p08V_125C.spef \
+    | $(flow_results)/5_3_routed.odb
+	$(call eco_run,5_3_routed.odb,5_4_eco_1.odb,eco_parasitics,5_4_eco_1)
+	test -f $@
+
+build/signoff/eco_parasitics_2/parasitics/slow_1p08V_125C.spef: $(flow_results)/5_4_eco_1.odb
+	$(call eco_parasitics,$<,eco_parasitics_2)
+
+$(flow_results)/5_route.odb: build/signoff/eco_parasitics_2/parasitics/slow_1p08V_125C.spef
+	$(call eco_run,5_4_eco_1.odb,5_route.odb,eco_parasitics_2,5_5_eco_2)
 	test -f $@
 
 eco: $(flow_results)/5_route.odb
@@ -160,6 +172,12 @@ runs/placement.png: $(flow_results)/3_place.odb flow/layout_dump.tcl flow/layout
 	$(FLOW_PYTHON) flow/layout_image.py $(flow_checks)/placed_outlines.txt $@
 
 flow-image: runs/placement.png
+
+# layout picture of the routed chip, signal layers
+runs/routed.png: $(flow_results)/6_final.gds flow/routed_image.py
+	$(FLOW_PYTHON) flow/routed_image.py $< $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $@
+
+flow-image-routed: runs/routed.png
 
 # CI: the flow through placement, its checks, and sign-off's early run
 placed_odb := $(flow_results)/3_place.odb
@@ -275,7 +293,8 @@ signoff: $(chip_gds)
 	signoff run signoff/quetta.toml -j $(FLOW_THREADS) --out build/signoff/quetta $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(final_odb) || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
-	$(MAKE) --no-print-directory check-clock-lead LEAD_ODB=$(final_odb) LEAD_SPEF=$(final_spef) || status=1; \
+	$(MAKE) --no-print-directory check-clock-lead LEAD_ODB=$(final_odb) \
+	    LEAD_SPEF=build/signoff/quetta/parasitics/slow_1p08V_125C.spef || status=1; \
 	$(call check_floorplan_run,$(final_odb)) || status=1; \
 	$(MAKE) --no-print-directory check-duty-cycle DUTY_ODB=$(final_odb) DUTY_SPEF=$(final_spef) || status=1; \
 	exit $$status

@@ -4,7 +4,7 @@
 # the nets that touch a new or resized cell are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
-load_design 5_3_routed.odb 5_route.sdc
+load_design $::env(ECO_INPUT) 5_route.sdc
 source $::env(FASTROUTE_TCL)
 
 foreach {corner name} {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} {
@@ -213,4 +213,4 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if {![design_is_routed]} {
     utl::error FLW 952 "the ECO left unrouted nets"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
