@@ -70,3 +70,22 @@ Interrupt
 
 irq is high while any ERROR bit enabled in IRQ_ENABLE is set. Read ERROR,
 then write the bits read back to clear them.
+
+Scan test
+---------
+
+The tester drives core_clk and host_clk at 25 MHz from one edge, with
+test_mode high for the whole test and scan_en high while patterns shift.
+Scan inputs are host_code[7:0] and scan outputs panel_data[7:0]. The tester
+applies its inputs between 2 ns and 20 ns after the clock edge and samples
+the outputs 10 ns before the next edge. It holds rst_n high while patterns
+shift and asserts or releases it only with both clocks stopped, because in
+test mode rst_n reaches every flip-flop's reset directly.
+
+Layout views
+------------
+
+The GDS top cell is quetta_chip, with the seal ring and density fill in the
+top cell. Each port's pin is drawn on Metal5 over its pad cell's pad pin,
+where the pad cell joins its bond pad. The bond pads are bondpad_70x70
+instances against the outer edge of the pad cells.

@@ -18,6 +18,15 @@ with placement parasitics and ideal clocks unless the stage says otherwise.
      - DRC
      - Cell area (um2)
      - Utilization
+   * - :doc:`second_pass`
+     - whole sign-off run on the routed, filled chip (extracted, propagated)
+     - +0.94 func, +8.97 shift (slow)
+     - 0 (no failing endpoint)
+     - +0.036 (fast, both modes)
+     - 0
+     - 0 router violations; 10 window-density markers, no other DRC marker; LVS clean
+     - 951,422
+     - 52.9% (52.10% placed)
    * - :doc:`first_signoff`
      - detailed route, sign-off timing and layout (extracted, propagated)
      - +0.04 func, -11.46 shift

@@ -48,12 +48,6 @@ name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
 # crossings
 [[crossing]]
-modes = ["shift"]
-scheme = "other"
-from = ["host_code", "rst_n", "u_core.u_receiver.host_running"]
-reason = "shift mode only: host_code carries scan data into the chains of both domains, and the pad reset reaches every domain directly under test_mode, held high while patterns shift; no functional transfer"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["spi_sclk", "spi_cs_n", "spi_mosi"]
 reason = "asynchronous outside pins, each sampled by a two-flop synchronizer and used only after it"

@@ -9,27 +9,38 @@ the 90 MHz core clock, in the order and for the durations that a per-color
 slot table gives. The top module is `quetta_chip`: 73 pads, twelve
 RM_IHPSG13_1P_2048x64_c2_bm_bist macros and about 29,000 standard cells.
 
-<img src="runs/placement.png" width="480" alt="placed chip">
+<img src="runs/routed.png" width="480" alt="routed chip">
 
-The placed chip: the twelve SRAMs in four columns and three rows, their
-bank slices in the channels under the pin edges, and the 53-pad south row
-that carries the panel and host buses.
+The routed chip, Metal2 to Metal5: the twelve SRAMs in four columns and
+three rows, their bank slices in the channels under the pin edges, the
+remapper between the columns and the south strip with the sequencer,
+registers and panel unit above the 53-pad south row.
 
 ## Status
 
-Not signed off. The figures below come from the commits and runs named
-beside them; the repository's state is that of the latest commit. The first routed chip has been judged by the
-sign-off command's timing and layout groups, and every miss stands in
-`signoff/pending`.
+Not signed off. The whole sign-off run (`make signoff`) has been made on the
+routed chip of commit fb39894, built from an empty build folder, and every
+miss stands in `signoff/pending` with its figure. The record is
+`runs/second_pass.rst`. Later commits change documents, the pending list and
+one crossing entry of `signoff/quetta.toml`, not the flow.
+
+RTL freeze: the RTL is frozen at commit a8eb8bd. After the freeze an RTL
+change needs a reason from a report, a review or a failing test. Core
+utilization at freeze, by `scripts/check_floorplan.tcl` on the placed chip
+((standard cells without fill, decap and taps, plus macros) over the core), is
+52.10%, on a core of 4,188.0 x 3,092.04 um (818 rows). The die is
+4,889 x 3,800 um, 18,578,200 um2 (18.58 mm2).
 
 | Item | State |
 |---|---|
 | specification, interface, design review, reference model | closed |
-| RTL (N = 6 orderings), testbench, mutants, coverage | closed; RTL not yet frozen |
+| RTL (N = 6 orderings), testbench, mutants, coverage | closed; RTL frozen at a8eb8bd |
 | constraints, floorplan, pad ring, power grid, placement, scan chains | closed, checked in CI |
-| clock trees, routing | first pass done; SRAM clock lead and shift timing open |
-| GDS with seal ring and fill, DRC, LVS | open: not reached |
-| `make signoff` as one pass, RTL freeze, die at freeze | open |
+| clock trees, routing, route ECO | done; clock-pin slew on 4 pins open |
+| timing, both modes, every corner | closed: no negative slack |
+| GDS with seal ring and fill, DRC | done; 800 um window density open on 10 windows |
+| LVS | closed: every pin, port and device matches |
+| electrical limits | open: 1 slew and 60 capacitance misses |
 | DC-balancing ECO | open |
 
 The locked limits give a planned size of 58,000 cells, twice the
@@ -38,24 +49,29 @@ in `signoff/pending`.
 
 ## Targets and results
 
+Figures from the whole sign-off run of fb39894 unless the row says otherwise.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| plane out | 1,920 cycles | 1,920 | bench, workload run (e34ef0b) |
+| plane out | 1,920 cycles | 1,920 | bench, workload run |
 | first word after load command | 8 cycles | 5 | bench, workload run |
 | last word and strobe | 1,940 cycles | 1,925 | bench, workload run |
 | cell count (planned 29,000) | | 29,470 without buffers and ties, 31,636 in all | synthesis at 6b36dcc |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | signoff mutants (9209610) |
-| coverage, lines and branches | 90% | 100%, 100% | signoff coverage (9209610) |
-| core utilization | 52% | 52.01% placed | CI placement (f53edea) |
-| die | | 4,889 x 3,800 um | CI placement |
-| setup, func, slow, placed | about -0.56 ns | +0.97 ns on functional core_clk paths; -2.90 ns panel bus with ideal clocks; -21.15 ns scan data into the core chain heads | runs/placement_scan.rst |
-| setup, func, slow | 0 ns | +0.038 ns routed | runs/first_signoff.rst (dfcfc4f) |
-| hold, func, slow / fast | 0 ns | -0.225 / -0.021 ns routed | runs/first_signoff.rst |
-| setup / hold, shift, slow | 0 ns | -11.46 / -1.74 ns routed | runs/first_signoff.rst |
-| panel bus at 45% and 55% duty | 0 ns | +1.06 setup, +1.36 hold (global route) | runs/clock_tree.rst |
-| static IR drop | 3% | 1.52% | runs/first_signoff.rst |
-| power on the workload | | 107.1 mW | runs/first_signoff.rst |
-| DRC, LVS | no marker | not run | |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | whole run |
+| coverage, lines and branches | 90% | 100%, 100% | whole run |
+| core utilization at freeze | 52% | 52.10% placed | check_floorplan.tcl at 422e0f1 |
+| die | | 4,889 x 3,800 um, 18.58 mm2 | |
+| setup WNS, func, slow / typ / fast | 0 ns | +0.942 / +1.551 / +1.812 ns, TNS 0 | whole run |
+| hold WNS, func, slow / typ / fast | 0 ns | +0.166 / +0.091 / +0.036 ns, TNS 0 | whole run |
+| setup WNS, shift, slow / typ / fast | 0 ns | +8.970 / +9.838 / +10.313 ns, TNS 0 | whole run |
+| hold WNS, shift, slow / typ / fast | 0 ns | +0.166 / +0.091 / +0.036 ns, TNS 0 | whole run |
+| SRAM clock lead, slow | 0.8 to 1.2 ns | LEAD | make signoff, own check |
+| panel bus at 45% and 55% duty | 0 ns | DUTY | make signoff, own check |
+| static 0.75% (8.9 mV) drop | 3% | 0.75% (8.9 mV) | whole run |
+| power on the workload | | 57.6 mW (workload of 9.57 ms) | whole run |
+| DRC | no marker | 10 markers, all 800 um window density (Activ 3, Metal2 3, Metal3 2, Metal4 1, Metal5 1); no other rule | whole run |
+| LVS | no mismatch | 0 | whole run |
+| scan shift, routed netlist | every bit | 38,944 bits, 8 chains, pass | make signoff |
 
 ## Using the repository
 
@@ -63,8 +79,8 @@ The test command, which CI runs on every landing through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the
-reference model and its agreement with the bench, the four-state reset
+It runs the sign-off command's lock, design, bench, mutant and coverage
+checks, the reference model and its agreement with the bench, the four-state reset
 simulation, the flow through placement with its own checks and the
 sign-off's early check on the placed database, and the scan shift
 simulation, then prints `N passed, N failed`.
@@ -78,8 +94,11 @@ simulation, then prints `N passed, N failed`.
 | `make flow-faults` | each own check run on a faulty copy, where it must fail |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make scan-sim` | gate-level scan shift through all eight chains |
-| `make chip` | clock tree, routing, fill, seal ring and GDS |
-| `make signoff` | the whole sign-off run from a clean checkout |
+| `make route` | clock trees, shift hold repair, global and detailed routing |
+| `make eco` | two ECO rounds on sign-off's parasitics of the routed chip |
+| `make chip` | final database, GDS, seal ring and density fill |
+| `make flow-image-routed` | `runs/routed.png` from the final GDS |
+| `make signoff` | the whole sign-off run and the own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 
 `build/` is where everything is built. It may be a link to a cache folder.
 
