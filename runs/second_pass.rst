@@ -133,7 +133,8 @@ Fill
 The whole sign-off run
 ----------------------
 
-``make signoff FLOW_THREADS=4 SIGNOFF_ARGS=--record`` ran
+``make signoff FLOW_THREADS=4 SIGNOFF_ARGS=--record`` (which exits 1 on the
+verdict below) ran
 ``signoff run signoff/quetta.toml`` with every check, both modes and all
 three corners, in 82 minutes. A first attempt at ``-j 10`` was stopped by the
 kernel's out-of-memory killer after 26 minutes, with sign-off's own process
@@ -225,7 +226,32 @@ Diagnosis
   bank 10, behind a capture clock gate.
 
 
+The project's own checks in the same ``make signoff``::
+
+    SCAN SIM PASS        38,944 bits through the 8 chains of the routed netlist, 309 s
+    XCHECK PASS          448 cycles, 40 control outputs, 0 unknown after reset
+    CLOCK LEAD PASS      0.865 to 1.078 ns over the twelve banks, sign-off's slow parasitics
+    FLOORPLAN CHECK PASS utilization 52.91% after the tree and repairs
+    DUTY CYCLE PASS      worst setup +0.477 ns (slow, 45% high), worst hold +2.421 ns (slow, 55% high)
+
+The crossings check, run alone with the shift entry taken out
+(``signoff run --only crossings``, commit 54ca448)::
+
+    PASS  crossings    6 of 6 items passed, 52 s
+
 What was not run or stays open
 ------------------------------
 
-OPEN_ITEMS
+- DRC window density (10 markers), the 4 slow clock pins, and the slew and
+  capacitance misses, each in the pending list.
+- The tree stage's re-hanging leaves unloaded tap buffers, which only the
+  route ECO removes; its name match in ``flow/clock_repair.tcl`` is not yet
+  fixed, since that would change the tree of this run.
+- The lead targets of the tree stage rest on placement parasitics, which put
+  long clock wires at the platform's 2.49 ohm/um; the route ECO sets the lead
+  on extracted parasitics instead.
+- ``signoff run --release`` was not run. The kit's extra DRC rules were not
+  run.
+- The flow repairs hold and electrical limits with the flow's SDC, in which
+  scan_en and test_mode are free; sign-off judges each mode with them held.
+

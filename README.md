@@ -65,8 +65,8 @@ Figures from the whole sign-off run of fb39894 unless the row says otherwise.
 | hold WNS, func, slow / typ / fast | 0 ns | +0.166 / +0.091 / +0.036 ns, TNS 0 | whole run |
 | setup WNS, shift, slow / typ / fast | 0 ns | +8.970 / +9.838 / +10.313 ns, TNS 0 | whole run |
 | hold WNS, shift, slow / typ / fast | 0 ns | +0.166 / +0.091 / +0.036 ns, TNS 0 | whole run |
-| SRAM clock lead, slow | 0.8 to 1.2 ns | LEAD | make signoff, own check |
-| panel bus at 45% and 55% duty | 0 ns | DUTY | make signoff, own check |
+| SRAM clock lead, slow | 0.8 to 1.2 ns | 0.865 to 1.078 ns, all 12 banks | make signoff, own check on sign-off's slow parasitics |
+| panel bus at 45% and 55% duty | 0 ns | +0.477 setup (slow, 45%), +2.421 hold (slow, 55%) | make signoff, own check on the flow's extraction |
 | static 0.75% (8.9 mV) drop | 3% | 0.75% (8.9 mV) | whole run |
 | power on the workload | | 57.6 mW (workload of 9.57 ms) | whole run |
 | DRC | no marker | 10 markers, all 800 um window density (Activ 3, Metal2 3, Metal3 2, Metal4 1, Metal5 1); no other rule | whole run |
