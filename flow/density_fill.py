@@ -72,7 +72,7 @@ print(f"{top.child_instances()} instances, {len(macro_cells)} SRAM masters, row 
 # Device layers stay off every cell, so their keep-out is the cell's box (all
 # layers of the cell, wells included) grown by the largest filler spacing to a
 # device shape, 1.1 um, plus margin. Bond pads keep the recommended 11.2 um to
-# Activ, and the seal ring 4.9 um.
+# Activ, and the seal ring 5 um (Seal.b asks 4.9 um).
 device_layers = [(1, 0), (5, 0), (6, 0), (7, 21), (14, 0), (26, 0), (28, 0), (31, 0), (32, 0), (46, 21)]
 device_free = (inside_seal.sized(-um(5.0)) - outlines.sized(um(1.2)) - bondpads.sized(um(11.2))
                - shapes(device_layers, recursive=False).sized(um(1.2)) - shapes([(1, 23), (5, 23)]))
@@ -95,10 +95,18 @@ target.fill_region_multi(device_free - core_box.sized(um(0.5)), square.cell_inde
 placed = pya.Region(target.begin_shapes_rec(scratch.layer(1, 22))) + pya.Region(target.begin_shapes_rec(scratch.layer(5, 22)))
 target.fill_region_multi(device_free - placed.sized(um(0.42)), small.cell_index(), small.bbox(),
                          pya.Vector(um(2.42), 0), pya.Vector(0, um(2.42)), pya.Vector(um(0.42), um(0.42)))
+
+# The passes with other origins keep their margin only mostly, so a square
+# that ends up too close to another is dropped, with its stack partner.
+activ_fill = pya.Region(target.begin_shapes_rec(scratch.layer(1, 22)))
+poly_fill = pya.Region(target.begin_shapes_rec(scratch.layer(5, 22)))
+crowded = (poly_fill.interacting(poly_fill.space_check(um(0.8)).polygons(1))
+           + activ_fill.interacting(activ_fill.space_check(um(0.42)).polygons(1)))
 fill = {
-    (1, 22): pya.Region(target.begin_shapes_rec(scratch.layer(1, 22))),
-    (5, 22): pya.Region(target.begin_shapes_rec(scratch.layer(5, 22))),
+    (1, 22): activ_fill.not_interacting(crowded),
+    (5, 22): poly_fill.not_interacting(crowded),
 }
+print(f"{crowded.count()} crowded filler squares dropped", flush=True)
 print(f"Activ and GatPoly filled in {time.time() - start:.0f} s", flush=True)
 
 # metal layers
@@ -106,14 +114,14 @@ print(f"Activ and GatPoly filled in {time.time() - start:.0f} s", flush=True)
 # cells. Metal1 to Metal4 keep off the SRAMs, whose own metal is dense; their
 # drawn area is taken once per master.
 metal_layers = [
-    # name, layer, box, pitch (None: row height), spacing to drawn metal, SRAM blocked
-    ("Metal1", 8, (4.0, 1.8), (4.6, None), 0.5, True),
-    ("Metal2", 10, (4.0, 2.0), (5.0, 3.0), 0.5, True),
-    ("Metal3", 30, (2.0, 4.0), (3.0, 6.0), 0.5, True),
-    ("Metal4", 50, (4.0, 2.0), (5.5, 3.5), 0.5, True),
-    ("Metal5", 67, (2.0, 4.0), (3.5, 5.5), 0.5, False),
-    ("TopMetal1", 126, (5.0, 10.0), (8.05, 13.05), 3.1, False),
-    ("TopMetal2", 134, (5.0, 10.0), (8.05, 13.05), 3.1, False),
+    # name, layer, box, pitch (None: row height), spacing to drawn metal, SRAM blocked, rest filled
+    ("Metal1", 8, (4.0, 1.8), (4.6, None), 0.5, True, False),
+    ("Metal2", 10, (4.0, 2.0), (5.0, 3.0), 0.5, True, True),
+    ("Metal3", 30, (2.0, 4.0), (3.5, 6.0), 0.5, True, True),
+    ("Metal4", 50, (4.0, 2.0), (5.5, 3.5), 0.5, True, True),
+    ("Metal5", 67, (2.0, 4.0), (4.0, 6.0), 0.5, False, True),
+    ("TopMetal1", 126, (5.0, 10.0), (8.05, 13.05), 3.1, False, False),
+    ("TopMetal2", 134, (5.0, 10.0), (8.05, 13.05), 3.1, False, False),
 ]
 
 
@@ -143,7 +151,7 @@ def drawn_shapes(number, datatype, skip_macros):
 
 
 drawn_area = {}
-for name, number, size, pitch, spacing, block_macros in metal_layers:
+for name, number, size, pitch, spacing, block_macros, fill_rest in metal_layers:
     box = pya.Box(0, 0, um(size[0]), um(size[1]))
     if pitch[1] is None:
         pitch_dbu = (um(pitch[0]), row_height)
@@ -171,7 +179,12 @@ for name, number, size, pitch, spacing, block_macros in metal_layers:
     # tiles are whole multiples of the pitch, so that no box crosses a tile edge
     processor.tile_size(pitch_dbu[0] * (um(400) // pitch_dbu[0]) * dbu, pitch_dbu[1] * (um(400) // pitch_dbu[1]) * dbu)
     processor.tile_origin(tile_origin[0] * dbu, tile_origin[1] * dbu)
-    processor.tile_border(spacing + 1.0, spacing + 1.0)
+    # The frame around a tile holds every array box within the largest gap of
+    # it, so that the rest keeps clear of boxes placed by the neighbouring tile.
+    gap = max(pitch_dbu[0] - box.width(), pitch_dbu[1] - box.height()) * dbu
+    border = spacing + max(size) + gap + 1.0
+    processor.tile_border(border, border)
+    processor.var("border", um(border))
     processor.input("drawn", drawn_shapes(number, 0, block_macros))
     processor.input("pins", drawn_shapes(number, 2, block_macros))
     processor.input("slits", drawn_shapes(number, 24, block_macros))
@@ -182,11 +195,41 @@ for name, number, size, pitch, spacing, block_macros in metal_layers:
     area = Sum()
     processor.output("fill", metal_fill)
     processor.output("area", area)
-    processor.queue("""
-        var free = (allowed & _tile) - (drawn + pins).sized(spacing);
-        _output(fill, grid.inside(free), false);
+    script = """
+        var free = (allowed & _tile.sized(border)) - (drawn + pins).sized(spacing);
+        var first = grid.inside(free);
+        _output(fill, first.inside(_tile), false);
         _output(area, ((drawn - slits) & _tile).area);
-    """)
+    """
+    # Between wires, where the array finds no room, the free area itself is
+    # the filler: cut by a 4.5 um mesh of 0.5 um lines to keep each piece
+    # under the 5 um maximum, and opened to the 1 um minimum width. The
+    # opening can leave necks, corners beyond 45 degree edges and pieces
+    # closer than the spacing, so only orthogonal pieces within the rest are
+    # kept, and none that fails the width or the spacing. The rest keeps the
+    # array's own gaps away from its boxes, so that it does not fill between
+    # them. Each tile hands over its rest shrunk by half the spacing, so that
+    # pieces of neighbouring tiles keep the spacing too.
+    if fill_rest:
+        mesh_pitch = um(4.5)
+        mesh = scratch.create_cell(f"{name}_mesh")
+        mesh.insert(pya.CellInstArray(
+            fill_cell(scratch, f"{name}_mesh_lines", [((number, 22), pya.Box(0, 0, um(spacing), mesh_pitch)),
+                                                     ((number, 22), pya.Box(0, 0, mesh_pitch, um(spacing)))]).cell_index(),
+            pya.Trans(pya.Vector(die.left, die.bottom)), pya.Vector(mesh_pitch, 0), pya.Vector(0, mesh_pitch),
+            die.width() // mesh_pitch + 1, die.height() // mesh_pitch + 1))
+        processor.input("mesh", mesh.begin_shapes_rec(scratch.layer(number, 22)))
+        processor.var("half", (um(spacing) + 1) // 2)
+        processor.var("opening", um(0.5))
+        processor.var("gap_x", max(um(spacing), pitch_dbu[0] - box.width()))
+        processor.var("gap_y", max(um(spacing), pitch_dbu[1] - box.height()))
+        script += """
+            var rest = (free & _tile.sized(-half)) - first.sized(gap_x, gap_y) - mesh;
+            var pieces = (rest.sized(-opening).sized(opening) & rest).rectilinear();
+            var faults = pieces.width_check(2 * opening).polygons(1) + pieces.space_check(spacing).polygons(1);
+            _output(fill, pieces.not_interacting(faults));
+        """
+    processor.queue(script)
     processor.execute(f"{name} fill")
     fill[(number, 22)] = metal_fill
     drawn_area[number] = area.total + (macro_area([(number, 0)]) if block_macros else 0)

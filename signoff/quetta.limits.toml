@@ -101,3 +101,10 @@ max = 8
 [[goal]]
 figure = "bench_load_cycles"
 max = 1940
+
+# outline at RTL freeze: the 4,889 um wide die whose core puts the frozen
+# cells and macros at 52.0% to 52.2% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 18549000
+max = 18606000
