@@ -1,3 +1,11 @@
+# Clock wire estimate
+# The platform estimates clock wires at 2.49 ohm/um, a lower-metal figure.
+# The router puts the long clock and SRAM tap nets on Metal4 and Metal5 (about
+# 0.65 ohm/um), so the tree, its repair and the SRAM lead are estimated with
+# the mean of those two layers. The setting holds for this whole session,
+# the tree stage's repair included.
+set_wire_rc -clock -layers {Metal4 Metal5}
+
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 

@@ -87,4 +87,8 @@ export HOLD_SLACK_MARGIN = 0.08
 
 # routing
 export FASTROUTE_TCL = $(flow_dir)/route_layers.tcl
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Filler cells, widest first and no decap cells. Rows covered only by
+# sg13g2_fill_1 and _2 leave no room for Activ fill, which broke the 800 um
+# Activ window density under the south strip; the 4 and 8 wide fillers take
+# Activ fill, and four times fewer filler instances lighten every later step.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -103,11 +103,17 @@ $(flow_results)/4_cts.odb: $(flow_keys)/cts.key | $(flow_results)/3_place.odb
 cts: $(flow_results)/4_cts.odb
 
 # global route, with repair on its parasitics and antenna diodes
+# Extraction of the routed chip reads long nets at a median 1.3 and up to 2.7
+# times the capacitance that placement estimates give (6_final of fb39894
+# against sign-off's slow SPEF), so repair on the global routes fixes
+# capacitance and slew with margins of 40% and 20%.
+grt_margins := CAP_MARGIN=40 SLEW_MARGIN=20
+
 $(flow_keys)/grt.key: $(flow_keys)/cts.key flow-force
-	$(call refresh_key,grt,$(flow_keys)/cts.key)
+	$(call refresh_key,grt,$(flow_keys)/cts.key $(grt_margins))
 
 $(flow_results)/5_1_grt.odb: $(flow_keys)/grt.key | $(flow_results)/4_cts.odb
-	$(orfs) do-5_1_grt
+	$(orfs) do-5_1_grt $(grt_margins)
 
 global_route: $(flow_results)/5_1_grt.odb
 

@@ -146,6 +146,72 @@ foreach sram [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_2048x64
         $name $before [sram_lead $clock $launch] $added $raised]
 }
 
+# Slew and capacitance on the extracted parasitics
+# repair_design buffers by its own wire estimate, which reads a new net as
+# having no wire ("no estimated parasitics"), so on sign-off's parasitics it
+# leaves most long-net misses in place. Each driver whose load is over its
+# limit, or whose net brings a pin over the slew limit, is first sized one
+# drive strength up, up to three times, with the routed net's extracted
+# parasitics kept; pads and SRAMs are not sized.
+proc escaped {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc limit_violators {} {
+    set file $::env(REPORTS_DIR)/route_eco_limits.rpt
+    report_check_types -max_slew -max_capacitance -violators -max_count 100000 -digits 4 > $file
+    set handle [open $file]
+    set pins {}
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    close $handle
+    return [lsort -unique $pins]
+}
+
+proc upsize_over_limits {} {
+    set sized 0
+    for {set round 1} {$round <= 3} {incr round} {
+        set drivers {}
+        foreach name [limit_violators] {
+            set pin [get_pins -quiet [escaped $name]]
+            if {[llength $pin] != 1} continue
+            if {[get_property $pin direction] ne "output"} {
+                set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+                if {[llength $pin] != 1} continue
+            }
+            set cell [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            if {[string match "sg13g2_IOPad*" $master] || [string match "RM_IHPSG13*" $master]} continue
+            dict set drivers [get_full_name $cell] $master
+        }
+        if {[dict size $drivers] == 0} break
+        dict for {cell master} $drivers {
+            if {![regexp {^(sg13g2_.*)_([0-9]+)$} $master -> base drive]} continue
+            set next ""
+            foreach candidate [lsort -command {apply {{a b} {
+                    expr {[regsub {.*_} $a ""] - [regsub {.*_} $b ""]}}}] \
+                    [lmap lib_cell [get_lib_cells */${base}_*] {get_name $lib_cell}]] {
+                if {[regexp "^${base}_(\[0-9\]+)\$" $candidate -> size] && $size > $drive} {
+                    set next $candidate
+                    break
+                }
+            }
+            if {$next eq ""} {
+                utl::warn FLW 956 "$cell ($master) has no stronger drive"
+                continue
+            }
+            replace_cell [get_cells [escaped $cell]] [lindex [get_lib_cells */$next] 0]
+            utl::info FLW 957 "round $round: $cell sized from $master to $next"
+            incr sized
+        }
+    }
+    return $sized
+}
+utl::info FLW 958 "[upsize_over_limits] drivers sized up on extracted parasitics"
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 repair_timing -setup -setup_margin 0 -verbose

@@ -8,6 +8,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
 file copy -force $::env(SHIFT_SDC) $::env(RESULTS_DIR)/4_2_shift.sdc
 load_design 4_1_func.odb 4_2_shift.sdc
+# clock wires on Metal4 and Metal5, as in the tree stage (clock_root.tcl)
+set_wire_rc -clock -layers {Metal4 Metal5}
 estimate_parasitics -placement
 
 proc report_hold {label} {
