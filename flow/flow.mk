@@ -296,7 +296,10 @@ final_spef := $(flow_results)/6_final.spef
 
 signoff: $(chip_gds)
 	status=0; \
-	signoff run signoff/quetta.toml -j $(FLOW_THREADS) --out build/signoff/quetta $(SIGNOFF_ARGS) || status=1; \
+	mkdir -p build/signoff; \
+	/usr/bin/time -v -o build/signoff/quetta_time.log \
+	    signoff run signoff/quetta.toml -j $(FLOW_THREADS) --out build/signoff/quetta $(SIGNOFF_ARGS) || status=1; \
+	grep 'Maximum resident\|Elapsed' build/signoff/quetta_time.log || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(final_odb) || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory check-clock-lead LEAD_ODB=$(final_odb) \

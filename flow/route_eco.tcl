@@ -191,12 +191,13 @@ proc upsize_over_limits {} {
         dict for {cell master} $drivers {
             if {![regexp {^(sg13g2_.*)_([0-9]+)$} $master -> base drive]} continue
             set next ""
-            foreach candidate [lsort -command {apply {{a b} {
-                    expr {[regsub {.*_} $a ""] - [regsub {.*_} $b ""]}}}] \
-                    [lmap lib_cell [get_lib_cells */${base}_*] {get_name $lib_cell}]] {
-                if {[regexp "^${base}_(\[0-9\]+)\$" $candidate -> size] && $size > $drive} {
+            set best 0
+            foreach lib_cell [get_lib_cells */${base}_*] {
+                set candidate [get_name $lib_cell]
+                if {[regexp "^${base}_(\[0-9\]+)\$" $candidate -> size] && $size > $drive &&
+                    ($next eq "" || $size < $best)} {
                     set next $candidate
-                    break
+                    set best $size
                 }
             }
             if {$next eq ""} {
