@@ -161,10 +161,11 @@ writing 1.
      - receiver reset while set
    * - 
      - 
-     - 1
-     - RO
+     - 1 DC_BALANCE
+     - RW
      - 0
-     - reserved, reads zero
+     - DC balancing on the ECO chip (see DC balancing (ECO)). Reserved on
+       the frozen chip, where it reads zero and ignores writes.
    * - 0x02
      - NEXT_COLOR
      - 1:0
@@ -288,3 +289,73 @@ Requests that meet
        reset, then is released
    * - SPI frame while rst_n holds the core domain in reset
      - ignored
+
+DC balancing (ECO)
+------------------
+
+On the ECO chip, ``CONTROL.DC_BALANCE`` (address 0x01, bit 1, RW, reset 0)
+inverts the plane data on alternate frames and holds the transfer strobe for
+two cycles. The frames, the polarity rule, the budgets and the resets are
+given in the Quetta-BPS specification, section DC balancing (ECO). While the
+bit is clear and no plane that took it set is in flight, every port behaves
+exactly as on the frozen chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - DC_BALANCE clear
+     - DC_BALANCE set
+   * - panel_data[31:0]
+     - as on the frozen chip
+     - In a plane of an inverted frame, each of the 1,920 words is
+       complemented on all 32 bits. Zero outside a plane and during the
+       strobe. Scan outputs unchanged in shift.
+   * - panel_xfer
+     - high for the cycle after word 1919
+     - high for the two cycles after word 1919
+   * - panel_start, panel_clk
+     - as on the frozen chip
+     - unchanged
+   * - led_en[2:0], irq
+     - as on the frozen chip
+     - unchanged, timed from the first strobe cycle
+   * - spi_miso
+     - as on the frozen chip, CONTROL bit 1 reads 0
+     - CONTROL bit 1 reads 1
+   * - every other port
+     - as on the frozen chip
+     - unchanged
+
+The port timing at the pins is the same with the bit set or clear.
+
+.. list-table:: Requests that meet on the ECO chip
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - CONTROL write that sets or clears ``RX_RESET``
+     - ``DC_BALANCE`` takes bit 1 of the same write, so software writes
+       both bits (0x0003 enters a receiver reset with DC balancing kept)
+   * - ``DC_BALANCE`` write while a plane is in flight
+     - the plane keeps its polarity and strobe length to the end of its
+       strobe, and the write applies from the next load command
+   * - ``DC_BALANCE`` write within four core cycles of a load command
+     - order free: the plane takes the old or the new value, and its data
+       polarity and its strobe length follow the same value
+   * - ``DC_BALANCE`` set within four core cycles of the slot 0 load
+       command of a red field
+     - order free: that frame goes out inverted, or slot 0 goes out as on
+       the frozen chip, the rest of the frame true with the two-cycle
+       strobe, and the next frame inverted
+   * - ``DC_BALANCE`` cleared within four core cycles of the slot 0 load
+       command of a red field
+     - order free: slot 0 goes out with the new polarity and the two-cycle
+       strobe, or as on the frozen chip. The planes after it go out as on
+       the frozen chip.
+   * - a field cut aborts a load in the second cycle of the previous
+       plane's strobe
+     - the strobe keeps its second cycle
+   * - receiver reset while ``DC_BALANCE`` is set
+     - the bit and the polarity are kept, and the next field is red unless
+       ``NEXT_COLOR`` is written, so it begins a frame

@@ -13,6 +13,8 @@ The chip is one flat level, ``quetta``, with the top module ``quetta_chip``
 (73 pads and ``quetta_core``). Ports and registers are listed in the
 Quetta-BPS interface specification. This document gives the behaviour that
 verification relies on, the clocking, and the floorplan with its budgets.
+The ECO chip is the same design with DC balancing added as an engineering
+change on the signed-off layout (see DC balancing (ECO)).
 
 Data flow
 ---------
@@ -265,7 +267,8 @@ middle of each bit. In plane word ``j`` (``j = 0`` to 1919) ``panel_data``
 carries bits ``32 (j mod 2)`` to ``32 (j mod 2) + 31`` of memory word ``j / 2``
 (integer division) of the selected bank's displayed half.
 ``panel_start`` is high with word 0 only. ``panel_xfer`` is high for one cycle,
-the cycle after word 1919, with ``panel_data`` at zero. Outside a plane,
+the cycle after word 1919, with ``panel_data`` at zero (two cycles with DC
+balancing, see DC balancing (ECO)). Outside a plane,
 ``panel_data``, ``panel_start`` and ``panel_xfer`` are zero.
 
 The read pipeline, counted in core_clk rising edges from the load command:
@@ -296,9 +299,184 @@ The load command of slot ``k + 1`` is not a port, but its cycle is known from
 the ports: it is ``X_k + E_k - L``. The testbench takes that cycle as the
 command cycle. ``first_word_cycles`` is the distance from it to the
 ``panel_start`` cycle (5, at most 8 allowed). ``load_cycles`` is the distance
-from it to the ``panel_xfer`` cycle (1,925, at most 1,940 allowed).
+from it to the last ``panel_xfer`` cycle (1,925, at most 1,940 allowed).
 ``plane_cycles`` is the number of cycles from ``panel_start`` to the last word,
 inclusive (1,920).
+
+DC balancing (ECO)
+------------------
+
+The ECO chip adds DC balancing for the panel. With ``CONTROL.DC_BALANCE``
+set, the plane data is inverted on alternate frames and the transfer strobe
+is held for two cycles. The change touches only the register block, the
+sequencer and the panel output. While the bit is clear and no plane that
+took it set is in flight, every port of the ECO chip behaves exactly as on
+the frozen chip, cycle for cycle. The frozen chip keeps the bit reserved.
+
+Register bit
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Bit
+     - Name
+     - Access
+     - Reset
+   * - 0x01 (CONTROL)
+     - 1
+     - DC_BALANCE
+     - RW, reads back the written value
+     - 0
+
+Bit 1 of CONTROL is reserved on the frozen chip, where it reads zero and
+ignores writes, and it was kept free for this change. The write decode of
+CONTROL exists already, so the bit costs one flip-flop and one bit of the
+read data. CONTROL is written as a whole, so every write that sets or clears
+``RX_RESET`` must carry the wanted ``DC_BALANCE`` as well. Software written
+for the frozen chip writes reserved bits as zero and so leaves DC balancing
+off.
+
+Frames and polarity
+~~~~~~~~~~~~~~~~~~~
+
+A frame is a red field and the fields displayed after it up to the next red
+field, normally green and blue. It begins with the load command of slot 0 of
+the red field, two cycles after that field's completion (see Loads and
+strobes). The host's field start does not mark a frame, because it comes one
+field ahead of the display, while planes of the previous field still go out.
+
+Each plane goes out with a polarity, true or inverted, by these rules:
+
+- In every cycle in which ``DC_BALANCE`` is clear, the polarity is true.
+- At the slot 0 load command of every red field, the polarity changes over
+  if ``DC_BALANCE`` is set in that cycle, and that plane takes the new
+  polarity.
+- Each plane takes ``DC_BALANCE`` and the polarity as they are in the cycle
+  of its load command, and keeps both until its strobe has ended or its load
+  is aborted. Two planes can be in flight at once, and each keeps its own.
+
+After the bit is set, the rest of the current frame therefore goes out true
+with the two-cycle strobe, the first frame that begins after the write is
+inverted, and the frames alternate from there. The polarity changes only at
+red fields, so a field sequence that never shows red (by writes to
+``NEXT_COLOR``) is not balanced.
+
+Inverted planes
+~~~~~~~~~~~~~~~
+
+In an inverted plane ``panel_data`` carries the complement of each of the
+plane's 1,920 words given in Panel bus, on all 32 bits. A plane of no bank
+(bank 12 to 15) goes out as all ones. The words of an aborted plane that
+still appear keep that plane's polarity.
+
+Only plane words are inverted. ``panel_data`` stays zero outside a plane and
+during the strobe, and ``panel_start``, ``panel_xfer``, ``panel_clk`` and
+``led_en`` keep their frozen sense in every frame. The data pins carry the
+pixel drive that the panel balances, while start and strobe are active-high
+controls that the panel decodes alike in both frames, and a bus held at ones
+between planes would break the idle level of the panel bus. In shift,
+``panel_data[7:0]`` carry the scan outputs unchanged, because the inversion
+lies ahead of the scan output multiplexers.
+
+Transfer strobe
+~~~~~~~~~~~~~~~
+
+A plane that took ``DC_BALANCE`` set ends with ``panel_xfer`` high for two
+cycles, the two cycles after word 1919, with ``panel_data`` at zero in both.
+The first strobe cycle stays exactly ``L = 1,925`` cycles after the load
+command. The slot schedule, the LED enables, ``STATUS.LOAD_ACTIVE`` and
+``STATUS.DISPLAYED_COLOR`` all count from the first cycle, so no slot moves.
+A strobe whose first cycle has been driven always gets its second, also when
+a field cut aborts the next load in that cycle.
+
+The next plane's word 0 comes ``E_k + 5`` cycles after the previous load
+command, at least 1,927, and slot 0's word 0 comes seven cycles after the
+completion. So ``panel_start`` follows the second strobe cycle at the
+earliest and never meets it, which is why the effective slot length has its
+floor at 1,922 cycles.
+
+.. list-table:: Plane load figures, in cycles from the load command
+   :header-rows: 1
+
+   * - Figure
+     - DC_BALANCE clear
+     - DC_BALANCE set
+     - Limit
+   * - ``first_word_cycles``
+     - 5
+     - 5
+     - 8
+   * - ``plane_cycles``
+     - 1,920
+     - 1,920
+     - 1,920
+   * - ``load_cycles``
+     - 1,925
+     - 1,926
+     - 1,940
+
+``load_cycles`` is counted to the last strobe cycle (see Panel bus). The
+held strobe takes the cycle that the plane load budget keeps for it, and
+14 cycles remain under the specification's limit of 1,940. The panel bus
+port timing is unchanged. The inversion adds one XOR gate on the path from
+the gearbox to the output register, where the frozen design keeps the margin
+for it.
+
+Writes and resets
+~~~~~~~~~~~~~~~~~
+
+A write reaches ``DC_BALANCE`` within four core cycles of the frame's 24th
+``spi_sclk`` rising edge (see Register port), so its cycle is known at the
+ports only to that window. A write within that window of a load command is
+taken either before or after it, as the Quetta-BPS interface specification
+states in its section DC balancing (ECO).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``DC_BALANCE`` set in mid-frame
+     - Planes whose load command follows the write have the two-cycle
+       strobe and true data. Slot 0 of the next red field is the first
+       inverted plane.
+   * - ``DC_BALANCE`` cleared in mid-frame
+     - The polarity returns to true at once. Planes whose load command
+       follows the write go out as on the frozen chip.
+   * - ``DC_BALANCE`` set or cleared in mid-plane
+     - The plane in flight keeps its data polarity and strobe length to the
+       end of its strobe. The write applies from the next load command.
+   * - rst_n asserted
+     - The panel bus goes low at once, and a plane in flight is lost with
+       its strobe, including a strobe's second cycle. ``DC_BALANCE`` is 0
+       and the polarity is true. After the release every port behaves as on
+       the frozen chip until the bit is set. The minimum length is
+       unchanged.
+   * - receiver reset
+     - ``DC_BALANCE`` and the polarity are kept, and the display goes on.
+       ``NEXT_COLOR`` returns to red, so unless it is written the next field
+       is red and, with the bit set, begins a frame and changes the polarity. A
+       CONTROL write that sets ``RX_RESET`` with bit 1 clear also clears
+       ``DC_BALANCE``.
+   * - host domain in reset alone
+     - No effect. The bit and the polarity are in the core_clk domain.
+   * - test mode and scan shift
+     - The new flip-flops shift pattern bits like every other register.
+       rst_n after the patterns returns them to their reset values.
+
+Scan chains
+~~~~~~~~~~~
+
+Every flip-flop that the ECO adds is a scan flip-flop of the core_clk
+domain, reset by the core domain's reset like the registers beside it. The
+ECO stage stitches them at the tail of one of chains 1 to 7, between its
+last frozen flip-flop and its scan output multiplexer, and takes the chain
+whose tail is nearest the new cells. That chain grows by exactly the number
+of new flip-flops, and every other chain keeps its frozen length and order.
+The ECO chip's chain description gives the new lengths, and the scan shift
+simulation runs through it.
 
 Register port
 -------------
@@ -556,7 +734,8 @@ Plane load budget
 The first word reaches the pins 5 cycles after the load command (limit 8).
 The last word is at cycle 1,924 and the strobe at 1,925 (limit 1,940). One
 cycle is kept for a transfer strobe held one more cycle, and two more for a
-register stage that placement may call for.
+register stage that placement may call for. The frozen design has no such stage,
+and DC balancing takes the first cycle (see DC balancing (ECO)).
 
 Pad drive
 ~~~~~~~~~
