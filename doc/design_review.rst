@@ -6,7 +6,11 @@ requirements and working concrete cases through it. Each row below is a fault
 that could be shown with a failing case, with its severity, the fix taken or
 the reason for none, and the test or run that covers it. Rows R1 to R10 come
 from the review of the plan, and rows S1 to S3 from a second review of the
-plan and the requirements.
+plan and the requirements. Rows E1 to E15 come from a review of the
+DC-balancing change (Quetta-BPS specification and interface specification,
+sections DC balancing (ECO)) against the requirements and the frozen design.
+Tests named by ``+test=`` run in the testbench on the patched copy of the
+design (the ECO bench).
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +146,236 @@ plan and the requirements.
        the 50% constraints.
      - The project's duty-cycle timing script on the placed and routed
        chip.
+   * - E1
+     - serious
+     - The polarity changes only at a red field's slot 0. With the bit set
+       and ``NEXT_COLOR`` written to green before every field start (a
+       green-only display), every plane goes out true with the two-cycle
+       strobe for as long as it runs, while CONTROL reads DC balancing on and
+       no status bit shows it. A red field that is abandoned leaves the next
+       green and blue fields unflipped in the same way.
+     - Specification change. Start a frame at the slot 0 load command of
+       every field whose color does not follow the previous displayed
+       field's color in red, green, blue order, so that red-only and
+       green-only sequences alternate too. Otherwise the specification and
+       the integration notes must forbid such sequences while the bit is set.
+       The specification keeps the rule. It states that a field sequence
+       that never shows red is not balanced, as a limitation of the ECO
+       chip, and that software which uses DC balancing must let red fields
+       be displayed (``STATUS.DISPLAYED_COLOR``). No status bit is added.
+     - ``+test=dc_balance_colors`` (ECO bench): red, green, blue, red only,
+       green only and a dropped red field, the polarity of every plane
+       checked.
+   * - E2
+     - serious
+     - The integration notes resynchronize the host by setting
+       ``RX_RESET`` and clearing it. Written as 0x0001 and 0x0000, these
+       writes also clear ``DC_BALANCE``, so after every resynchronization the
+       panel runs unbalanced with the one-cycle strobe and nothing reports
+       it.
+     - The specification already states that CONTROL is written whole.
+       Integration notes change: on the ECO chip the receiver reset is
+       entered with 0x0003 and left with 0x0002 (bit 1 as read from
+       CONTROL).
+     - ``+test=dc_balance_resets`` (ECO bench): receiver reset entered with
+       0x0003 and with 0x0001, rst_n at its minimum length during an
+       inverted plane and during a strobe's second cycle, and a CONTROL
+       write in the first allowed SPI frame after each reset, with the bit
+       read back and every plane's polarity and strobe checked.
+   * - E3
+     - minor
+     - The frozen interface lets software write any value to reserved bits,
+       which are ignored. The claim that frozen software writes them as zero
+       does not hold for the project's own testbench, whose ``registers``
+       run writes 0xFFFE to CONTROL and so turns DC balancing on in the ECO
+       chip, and expects bit 1 to read zero.
+     - Specification change. Drop the claim and state that software must
+       write bit 1 of CONTROL as zero to keep the frozen behaviour. The ECO
+       bench's register run expects bit 1 to read back. The specification
+       drops the claim, requires bit 1 written as zero unless DC balancing
+       is wanted, and notes that the frozen register test reads back
+       differently on the ECO chip.
+     - ``+test=registers`` (ECO bench) and ``+test=dc_balance_off``
+       (ECO bench), the second with the panel trace equal to the frozen
+       design's for the same stimulus.
+   * - E4
+     - minor
+     - ``ID`` reads 0x5142 on both chips, so software can tell the ECO chip
+       only by writing bit 1 and reading it back. A probe made while planes
+       go out gives every plane commanded between the two writes a two-cycle
+       strobe.
+     - Specification change. State how the ECO chip is recognized: probe
+       bit 1 only before the first field completes after rst_n, or give the
+       ECO chip its own ``ID`` value. The specification keeps ``ID`` and
+       states the probe. ``DC_BALANCE`` written while no plane is being
+       loaded, for example after rst_n, reads back 0 on the frozen chip and
+       1 on the ECO chip.
+     - ``+test=registers`` (ECO bench): the probe made as the specification
+       states, with the panel trace checked.
+   * - E5
+     - minor
+     - The requirement's "transfer strobe held one extra cycle" can be read
+       as every plane while the bit is set, or only the planes of inverted
+       frames. The two readings give different panel traces in every true
+       frame. With the reading taken, true and inverted frames look the same
+       at panel_start, panel_xfer and panel_clk, no register shows the
+       polarity, and the LED on-time starts at the first strobe cycle, so
+       nothing tells the panel or software the phase after rst_n or a cut
+       field.
+     - Specification change. Give the reason for the reading taken and
+       state that no port marks the polarity and on which strobe cycle the
+       panel takes the plane. A STATUS bit with the current polarity costs
+       one bit of read data and gives software and the testbench the phase.
+       The specification holds the strobe on every plane that took the bit
+       set, because one strobe length keeps the load timing the same in
+       every frame. The panel takes the plane on the falling edge after the
+       second strobe cycle, and no port or register shows the polarity. No
+       STATUS bit is added.
+     - ``+test=dc_balance_frames`` (ECO bench): strobe length and polarity
+       of every plane in set, cleared and toggled runs, including a
+       bank-less plane in an inverted frame (all ones on all 32 bits).
+   * - E6
+     - minor
+     - A ``NEXT_COLOR`` write in the cycle of a field start lets the field
+       take either color. With the bit set, whether that field is red
+       decides the polarity of every plane up to the next red field, so a
+       testbench that resolves the color one way fails a design that took
+       the other. The interface specification has no such row.
+     - Specification change. Add the case to the interface specification:
+       the polarity follows the color that the field took, which the
+       testbench reads from the polarity of its slot 0 or from led_en.
+       The interface specification now has this row.
+     - ``+test=dc_balance_colors`` (ECO bench): ``NEXT_COLOR`` writes swept
+       over a field start with the bit set.
+   * - E7
+     - minor
+     - The interface specification says "within four core cycles of a load
+       command", which reads as either side of it. The specification places
+       the window after the 24th spi_sclk edge, and the register is written
+       3 to 4 core cycles plus the input pad delay after that edge at the
+       pin. A testbench that accepts either value for a command up to four
+       cycles before the edge lets a design that samples the bit early pass.
+     - Specification change. State the window at the pins: the load command
+       (``X_k + E_k - L``, or slot 0's word 0 less 5) takes the old value
+       before the 24th spi_sclk rising edge, the new value from five core
+       cycles after it, and either in between. Both documents now give
+       the update 3 to 4 core cycles after the 24th spi_sclk rising edge at
+       the pins, plus the pad delay, and apply a write whose update falls
+       in the load command's cycle or later to the next plane.
+     - ``+test=dc_balance_window`` (ECO bench): set and clear writes swept
+       one core cycle at a time over load commands, slot 0 of a red field
+       included.
+   * - E8
+     - minor
+     - The specification keeps a strobe's second cycle "when a field cut
+       aborts the next load in that cycle", and the interface specification
+       names the abort in the second strobe cycle. In the frozen design a
+       field that completes in the cycle before a strobe's first cycle
+       raises ``load_abort`` during the first cycle, and ``panel_xfer`` is
+       registered from ``plane_end & ~load_abort``, so a patch that adds the
+       held cycle ahead of that mask loses it exactly there. The case needs a
+       stretched slot (next command before the strobe) and a completion in
+       one exact cycle.
+     - Specification change. State the case in port terms in both
+       documents: a completion in the cycle before a held strobe's first
+       cycle (slot 0's word 0 six cycles after that first cycle) aborts the
+       next load, and the strobe keeps both cycles. Both documents now
+       state that when a field cut aborts a load in the cycle of the first
+       strobe cycle of the plane before, that strobe's second cycle is
+       still driven.
+     - ``+test=dc_balance_cut`` (ECO bench): a table with stretched slots,
+       the field's last pixel swept over the cycles around a held strobe,
+       and branch coverage of the held-strobe term.
+   * - E9
+     - minor
+     - With a stretched slot the next load command comes three cycles
+       before the previous strobe, and its word 0 one cycle after the held
+       strobe's second cycle. A panel output that keeps one strobe-length
+       flag and loads it at the next ``load_begin`` gives the previous plane
+       the next plane's strobe length when the bit changes between the two
+       commands. No frozen test changes the bit there.
+     - None in the specification, which already gives each plane in flight
+       its own bit and polarity. The testbench must cover it.
+     - ``+test=dc_balance_overlap`` (ECO bench): slots of 1,922 cycles, the
+       bit set and cleared between two commands, each plane's strobe length
+       and polarity checked.
+   * - E10
+     - minor
+     - The locked goal ``bench_load_cycles`` comes from the frozen bench,
+       which measures each load to the first ``panel_xfer`` cycle and runs
+       its workload with the bit clear. On the ECO configuration the goal
+       would read 1,925 and never see the held cycle.
+     - Specification change. The ECO chip's plane load figures come from
+       the workload run with the bit set before the first completion,
+       measured to the last strobe cycle (1,926 expected). The
+       specification measures the ECO chip's figures on the workload run
+       with the bit set, to the last strobe cycle, and keeps the frozen
+       figures from the bit-clear workload.
+     - ``+test=workload`` (ECO bench, bit set); the goals of the ECO
+       sign-off configuration.
+   * - E11
+     - minor
+     - The model agreement script compares only the digests of the SRAM
+       halves, which DC balancing never changes, and the model takes writes
+       between pixels and leaves out rst_n. A testbench and a patch that
+       share a wrong reading of the polarity rule (a flip at the host's red
+       field start, say) still agree with the model.
+     - Reference model documentation change. The model patch gives each
+       load its polarity and strobe length, the ECO bench prints one line
+       per load, and the patched agreement script compares them. The rst_n
+       cases stay with the testbench, and the model documentation says so.
+     - Model agreement on the ECO bench logs (patched
+       ``scripts/check_model_agreement.py``, ECO run).
+   * - E12
+     - minor
+     - The polarity must reach 32 XOR gates under panel pads that span
+       about 2.9 mm of the south row. The frozen panel unit already drives
+       such nets over the 300 fF limit (``u_core/u_panel/place15589/X``,
+       358.7 fF, whole sign-off run of fb39894), and the panel bus keeps
+       +0.477 ns of setup at a 45% high time in the same run. A single
+       polarity driver, moved output registers, or new logic fed from
+       ``field_done`` or the combinational command would eat those margins.
+     - None in the specification. The ECO stage buffers the polarity net in
+       groups under the pads, leaves the output registers and their pad
+       drivers in place, and takes ``load_begin`` and registered colors as
+       inputs.
+     - ECO sign-off timing (setup, hold, electrical and port budgets in
+       both modes) and the duty-cycle timing script on the ECO chip.
+   * - E13
+     - minor
+     - The plan does not say how the 2% is counted. Sign-off reports added,
+       removed, moved and resized cells apart, and the ECO goal counts the
+       first three, so a repair that resizes hundreds of cells changes the
+       masks at no cost. Which cells count as fillers (fill, decap, taps) is
+       not stated.
+     - Specification change. Define the count against the frozen
+       database: instances matched by name, resized cells included or
+       reported beside the limit with the reason, and the cell types left
+       out as fillers named. The specification counts added, removed and
+       moved cells against 2% of the frozen chip's standard-cell instances,
+       leaves out fill (``sg13g2_fill_*``) and decap cells, counts tap cells
+       if present, and reports resized cells apart from the 2%.
+     - ``cells_added``, ``cells_removed``, ``cells_moved`` and
+       ``cells_resized`` of the ECO sign-off run, recorded with the 2%
+       figure in the run records.
+   * - E14
+     - minor
+     - The specification lengthens one chain "by exactly the number of new
+       flip-flops" but never gives that number, so the chain description
+       and the balance of chains 1 to 7 (1,215 and 1,216 flip-flops in the
+       frozen chip) cannot be checked against it.
+     - Specification change. List the new flip-flops (the register bit, the
+       polarity, each plane's bit and polarity, the strobe hold) and the
+       resulting chain length. The specification leaves both figures to
+       the patch and gives them in the ECO's run record and the README.
+     - Scan shift simulation and the four-state reset simulation on the ECO
+       netlist; floorplan and scan check on the ECO database.
+   * - E15
+     - minor
+     - The ECO stage builds its logic in Tcl apart from the RTL patch.
+       Sign-off's equivalence checks match registers by name, so a new
+       flip-flop named or encoded differently (polarity high for true, say)
+       leaves points unproved or shows a false difference.
+     - None in the specification. Each new flip-flop takes the name and
+       encoding of the RTL patch's register.
+     - Sign-off equivalence and RTL checks on the ECO configuration.

@@ -165,7 +165,8 @@ writing 1.
      - RW
      - 0
      - DC balancing on the ECO chip (see DC balancing (ECO)). Reserved on
-       the frozen chip, where it reads zero and ignores writes.
+       the frozen chip, where it reads zero and ignores writes. Written as
+       zero unless DC balancing is wanted.
    * - 0x02
      - NEXT_COLOR
      - 1:0
@@ -300,6 +301,13 @@ given in the Quetta-BPS specification, section DC balancing (ECO). While the
 bit is clear and no plane that took it set is in flight, every port behaves
 exactly as on the frozen chip.
 
+The ECO chip reads bit 1 of every CONTROL write as ``DC_BALANCE``, so
+software must write it as zero unless it wants DC balancing. ``ID`` reads
+0x5142 on both chips. Software recognizes the ECO chip by writing
+``DC_BALANCE`` as 1 while no plane is being loaded, for example after rst_n
+and before the first field completes, and reading it back. The frozen chip
+reads 0 and the ECO chip reads 1.
+
 .. list-table::
    :header-rows: 1
 
@@ -313,7 +321,9 @@ exactly as on the frozen chip.
        strobe. Scan outputs unchanged in shift.
    * - panel_xfer
      - high for the cycle after word 1919
-     - high for the two cycles after word 1919
+     - High for the two cycles after word 1919, on every plane that took the
+       bit set, true or inverted. The panel takes the plane on the falling
+       edge after the second cycle.
    * - panel_start, panel_clk
      - as on the frozen chip
      - unchanged
@@ -327,7 +337,20 @@ exactly as on the frozen chip.
      - as on the frozen chip
      - unchanged
 
-The port timing at the pins is the same with the bit set or clear.
+No port shows the polarity. The port timing at the pins is the same with
+the bit set or clear.
+
+``DC_BALANCE`` takes a written value on a core_clk rising edge 3 to 4 core
+cycles after the frame's 24th ``spi_sclk`` rising edge at the pins, plus the
+pad delay. A plane takes the value that the register holds when its load
+command is registered, so a write whose register update falls in the load
+command's cycle or later applies to the next plane. The load command's cycle
+is five cycles before ``panel_start`` (see the Quetta-BPS specification,
+Panel bus). A write whose 24th ``spi_sclk`` rising edge, plus the pad delay,
+comes more than 4 core cycles before the load command's cycle applies to that
+plane, and one that comes less than 3 core cycles before it, or later,
+applies to the next. A write in between is near the load command in the
+table below.
 
 .. list-table:: Requests that meet on the ECO chip
    :header-rows: 1
@@ -340,22 +363,29 @@ The port timing at the pins is the same with the bit set or clear.
    * - ``DC_BALANCE`` write while a plane is in flight
      - the plane keeps its polarity and strobe length to the end of its
        strobe, and the write applies from the next load command
-   * - ``DC_BALANCE`` write within four core cycles of a load command
+   * - ``DC_BALANCE`` write near a load command
      - order free: the plane takes the old or the new value, and its data
        polarity and its strobe length follow the same value
-   * - ``DC_BALANCE`` set within four core cycles of the slot 0 load
-       command of a red field
+   * - ``DC_BALANCE`` set near the slot 0 load command of a red field
      - order free: that frame goes out inverted, or slot 0 goes out as on
        the frozen chip, the rest of the frame true with the two-cycle
        strobe, and the next frame inverted
-   * - ``DC_BALANCE`` cleared within four core cycles of the slot 0 load
-       command of a red field
+   * - ``DC_BALANCE`` cleared near the slot 0 load command of a red field
      - order free: slot 0 goes out with the new polarity and the two-cycle
        strobe, or as on the frozen chip. The planes after it go out as on
        the frozen chip.
-   * - a field cut aborts a load in the second cycle of the previous
-       plane's strobe
-     - the strobe keeps its second cycle
+   * - a field cut aborts a load in the cycle of the first strobe cycle of
+       the plane before (after a stretched slot, the field completes in the
+       cycle before that strobe cycle, and its slot 0 word 0 comes six
+       cycles after the first strobe cycle)
+     - that strobe's second cycle is still driven
+   * - ``NEXT_COLOR`` write in the cycle of a field start while
+       ``DC_BALANCE`` is set
+     - order free as on the frozen chip: the field takes the old or the
+       written color. The polarity follows the color that the field took,
+       so the field's slot 0 load command begins a frame if it took red.
+       ``led_en`` and ``STATUS.DISPLAYED_COLOR`` show that color once the
+       field is displayed.
    * - receiver reset while ``DC_BALANCE`` is set
      - the bit and the polarity are kept, and the next field is red unless
        ``NEXT_COLOR`` is written, so it begins a frame

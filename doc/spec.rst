@@ -333,10 +333,21 @@ Register bit
 Bit 1 of CONTROL is reserved on the frozen chip, where it reads zero and
 ignores writes, and it was kept free for this change. The write decode of
 CONTROL exists already, so the bit costs one flip-flop and one bit of the
-read data. CONTROL is written as a whole, so every write that sets or clears
-``RX_RESET`` must carry the wanted ``DC_BALANCE`` as well. Software written
-for the frozen chip writes reserved bits as zero and so leaves DC balancing
-off.
+read data. The ECO chip reads bit 1 of every CONTROL write as
+``DC_BALANCE``, so software must write bit 1 as zero unless it wants DC
+balancing. CONTROL is written as a whole, so every write that sets or clears
+``RX_RESET`` must carry the wanted ``DC_BALANCE`` as well.
+
+The frozen testbench's register test writes ones to every reserved bit of
+CONTROL and expects them to read zero. On the ECO chip bit 1 then reads one,
+so the ECO testbench carries its own version of that test.
+
+``ID`` reads 0x5142 on both chips. Software recognizes the ECO chip by
+writing ``DC_BALANCE`` as 1 while no plane is being loaded, for example after
+rst_n and before the first field completes, and reading CONTROL back. Bit 1
+reads 0 on the frozen chip and 1 on the ECO chip. Software then writes the
+bit as it wants it. A probe made while planes go out would give every plane
+commanded between the two writes the two-cycle strobe.
 
 Frames and polarity
 ~~~~~~~~~~~~~~~~~~~
@@ -351,17 +362,26 @@ Each plane goes out with a polarity, true or inverted, by these rules:
 
 - In every cycle in which ``DC_BALANCE`` is clear, the polarity is true.
 - At the slot 0 load command of every red field, the polarity changes over
-  if ``DC_BALANCE`` is set in that cycle, and that plane takes the new
-  polarity.
-- Each plane takes ``DC_BALANCE`` and the polarity as they are in the cycle
-  of its load command, and keeps both until its strobe has ended or its load
-  is aborted. Two planes can be in flight at once, and each keeps its own.
+  if ``DC_BALANCE`` is set when that command is registered, and that plane
+  takes the new polarity.
+- Each plane takes ``DC_BALANCE`` and the polarity as they are when its load
+  command is registered (edge 0 in the read pipeline table), and keeps both
+  until its strobe has ended or its load is aborted. Two planes can be in
+  flight at once, and each keeps its own.
 
 After the bit is set, the rest of the current frame therefore goes out true
 with the two-cycle strobe, the first frame that begins after the write is
-inverted, and the frames alternate from there. The polarity changes only at
-red fields, so a field sequence that never shows red (by writes to
-``NEXT_COLOR``) is not balanced.
+inverted, and the frames alternate from there. No port or register shows the
+polarity. It is true after rst_n and follows from the rules above.
+
+The polarity changes only at red fields that complete, since a red field's
+slot 0 load command is issued at its completion. A field sequence that never
+shows red is therefore not balanced, whether the red fields are skipped by
+writes to ``NEXT_COLOR`` or abandoned before they complete. Its planes all go
+out true with the two-cycle strobe while ``DC_BALANCE`` reads 1. This is a
+limitation of the ECO chip. Software that uses DC balancing must let red
+fields be displayed, and ``STATUS.DISPLAYED_COLOR`` shows which field is
+displayed.
 
 Inverted planes
 ~~~~~~~~~~~~~~~
@@ -385,11 +405,21 @@ Transfer strobe
 
 A plane that took ``DC_BALANCE`` set ends with ``panel_xfer`` high for two
 cycles, the two cycles after word 1919, with ``panel_data`` at zero in both.
+This holds for every such plane, true and inverted alike. The panel takes the
+plane on the strobe's falling edge, which comes at the end of the second
+strobe cycle. The specification holds the strobe in both polarities because
+one strobe length keeps the load timing at the panel the same in every frame.
+
 The first strobe cycle stays exactly ``L = 1,925`` cycles after the load
 command. The slot schedule, the LED enables, ``STATUS.LOAD_ACTIVE`` and
 ``STATUS.DISPLAYED_COLOR`` all count from the first cycle, so no slot moves.
-A strobe whose first cycle has been driven always gets its second, also when
-a field cut aborts the next load in that cycle.
+A strobe whose first cycle has been driven always gets its second. When a
+field cut aborts a load in the cycle of the first strobe cycle of the plane
+before, that strobe's second cycle is still driven. At the ports the field
+completes in the cycle before that first strobe cycle, so its slot 0 word 0
+comes six cycles after the first strobe cycle. Only a stretched slot
+commands the next load early enough to be aborted there, three cycles before
+the strobe.
 
 The next plane's word 0 comes ``E_k + 5`` cycles after the previous load
 command, at least 1,927, and slot 0's word 0 comes seven cycles after the
@@ -417,21 +447,41 @@ floor at 1,922 cycles.
      - 1,926
      - 1,940
 
-``load_cycles`` is counted to the last strobe cycle (see Panel bus). The
-held strobe takes the cycle that the plane load budget keeps for it, and
-14 cycles remain under the specification's limit of 1,940. The panel bus
-port timing is unchanged. The inversion adds one XOR gate on the path from
-the gearbox to the output register, where the frozen design keeps the margin
-for it.
+The frozen chip's figures stay those of the workload run with
+``DC_BALANCE`` clear. The ECO chip's figures are measured on the workload run
+with ``DC_BALANCE`` set, and ``load_cycles`` is counted to the last strobe
+cycle (see Panel bus). The held strobe takes the cycle that the plane load
+budget keeps for it, and 14 cycles remain under the specification's limit of
+1,940. The panel bus port timing is unchanged. The inversion adds one XOR
+gate on the path from the gearbox to the output register, where the frozen
+design keeps the margin for it.
 
 Writes and resets
 ~~~~~~~~~~~~~~~~~
 
-A write reaches ``DC_BALANCE`` within four core cycles of the frame's 24th
-``spi_sclk`` rising edge (see Register port), so its cycle is known at the
-ports only to that window. A write within that window of a load command is
-taken either before or after it, as the Quetta-BPS interface specification
-states in its section DC balancing (ECO).
+A write frame updates ``DC_BALANCE`` on a core_clk rising edge 3 to 4 core
+cycles after its 24th ``spi_sclk`` rising edge at the pins, plus the pad
+delay (see Register port). A plane takes the value that the register holds
+when its load command is registered. A write whose register update falls in
+the load command's cycle or later applies to the next plane. At the pins the
+window reads as follows, with the load command's cycle taken from the ports
+as in Panel bus (``X_k + E_k - L``, or five cycles before ``panel_start``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - 24th ``spi_sclk`` rising edge, plus the pad delay
+     - The plane of that load command takes
+   * - more than 4 core cycles before the load command's cycle
+     - the written value
+   * - 3 to 4 core cycles before it
+     - either value (order free)
+   * - less than 3 core cycles before it, or later
+     - the old value, and the written value applies from the next plane
+
+A plane's data polarity and strobe length always follow the same value. The
+outcomes at a red field's slot 0 are listed in the Quetta-BPS interface
+specification, section DC balancing (ECO).
 
 .. list-table::
    :header-rows: 1
@@ -439,12 +489,12 @@ states in its section DC balancing (ECO).
    * - Event
      - Outcome
    * - ``DC_BALANCE`` set in mid-frame
-     - Planes whose load command follows the write have the two-cycle
+     - Planes whose load command follows the update have the two-cycle
        strobe and true data. Slot 0 of the next red field is the first
        inverted plane.
    * - ``DC_BALANCE`` cleared in mid-frame
      - The polarity returns to true at once. Planes whose load command
-       follows the write go out as on the frozen chip.
+       follows the update go out as on the frozen chip.
    * - ``DC_BALANCE`` set or cleared in mid-plane
      - The plane in flight keeps its data polarity and strobe length to the
        end of its strobe. The write applies from the next load command.
@@ -475,8 +525,36 @@ ECO stage stitches them at the tail of one of chains 1 to 7, between its
 last frozen flip-flop and its scan output multiplexer, and takes the chain
 whose tail is nearest the new cells. That chain grows by exactly the number
 of new flip-flops, and every other chain keeps its frozen length and order.
-The ECO chip's chain description gives the new lengths, and the scan shift
-simulation runs through it.
+The number of new flip-flops and the new chain length follow from the patch
+and are given in the ECO's run record and in the README. The ECO chip's chain
+description gives the new lengths, and the scan shift simulation runs
+through it.
+
+Change limit
+~~~~~~~~~~~~
+
+The ECO keeps the die, the pads, the macros and the pin order of the frozen
+chip. Standard-cell instances added, removed and moved together must not
+exceed 2% of the frozen chip's standard-cell instances. The count is taken
+against the frozen chip's final database, and the cells that it leaves out
+are left out of the frozen chip's total as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - In the 2% count
+   * - filler cells (``sg13g2_fill_*``) and decap cells (``sg13g2_decap_*``)
+     - no
+   * - tap cells, if present
+     - yes
+   * - every other standard cell, added, removed or moved
+     - yes
+   * - resized cells
+     - no, reported separately
+
+The ECO sign-off run reports ``cells_added``, ``cells_removed``,
+``cells_moved`` and ``cells_resized`` with the 2% figure.
 
 Register port
 -------------

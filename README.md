@@ -79,6 +79,11 @@ Figures from the whole sign-off run of fb39894 unless the row says otherwise.
 | LVS | no mismatch | 0 | whole run |
 | scan shift, routed netlist | every bit | 38,944 bits, 8 chains, pass | make signoff |
 
+The kit's SRAM has its fast view characterized at -55 C, while the standard
+cells' fast corner is at -40 C. Sign-off's fast corner (fast_1p32V_m40C)
+reads the SRAM from that -55 C view, so fast-corner figures of the SRAM paths
+(hold at the SRAM inputs, the read path from A_DOUT) rest on it.
+
 ## Using the repository
 
 The test command, which CI runs on every landing through `.ci/run`:
