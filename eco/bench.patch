@@ -1,0 +1,603 @@
+--- a/tb/quetta_tb.sv
++++ b/tb/quetta_tb.sv
+@@ -150,9 +150,32 @@
+         bit     started;
+         longint start_seen;
+         bit     transferred;
++        longint xfer_last;
++        bit     measured;
++        int     color;
++        bit     resolved;
++        bit     balanced;
++        bit     inverted;
++        bit     undecided;
++        bit     other_balanced;
++        bit     other_inverted;
+     } plane_t;
+     plane_t     planes [$];
+ 
++    // DC_BALANCE as written, and each change with the window of load commands that may take either value
++    typedef struct {
++        longint early;
++        longint late;
++        bit     value;
++    } balance_change_t;
++    balance_change_t balance_changes [$];
++    bit         balance_bit = 1'b0;
++    bit         balance_taken = 1'b0;
++    bit         polarity = 1'b0;
++    bit         balance_waiting = 1'b0;
++    string      plane_marks [$];
++    longint     control_written = -1;
++
+     typedef struct {
+         longint at;
+         int     color;
+@@ -223,6 +246,7 @@
+ 
+     function automatic void reset_registers();
+         rx_bit = 1'b0;
++        balance_bit = 1'b0;
+         next_color = 0;
+         irq_enable = '0;
+         commit_bits = '0;
+@@ -690,6 +714,7 @@
+             return;
+         case (address)
+             ADDR_CONTROL: begin
++                control_written = now;
+                 if (data[0] && !rx_bit) begin
+                     rx_bit = 1'b1;
+                     rx_set_time = $realtime;
+@@ -704,6 +729,14 @@
+                     rx_edges_late = -1;
+                     capture_release_edges();
+                 end
++                if (data[1] != balance_bit) begin
++                    balance_change_t change;
++                    change.early = now + 1;
++                    change.late = now + 6;
++                    change.value = data[1];
++                    balance_changes.push_back(change);
++                    balance_bit = data[1];
++                end
+             end
+             ADDR_NEXT_COLOR: begin
+                 if (now - last_start_cycle < 60)
+@@ -800,7 +833,7 @@
+             ADDR_ID:
+                 value = ID_VALUE;
+             ADDR_CONTROL:
+-                value = {15'd0, rx_bit};
++                value = {14'd0, balance_bit, rx_bit};
+             ADDR_NEXT_COLOR: begin
+                 value = 16'(next_color);
+                 if (at - last_start_cycle < 80 || (at - rx_change_cycle < 20 && rx_bit))
+@@ -926,6 +959,7 @@
+                 aborts_seen++;
+                 planes[i].abort_at = completion + 1;
+                 remove_strobe(strobe);
++                settle_plane(i, 1'b0);
+             end
+         end
+         for (int i = stretch_due.size() - 1; i >= 0; i--)
+@@ -962,6 +996,15 @@
+             plane.started = 1'b0;
+             plane.start_seen = -1;
+             plane.transferred = 1'b0;
++            plane.xfer_last = -1;
++            plane.measured = 1'b0;
++            plane.color = color;
++            plane.resolved = 1'b0;
++            plane.balanced = 1'b0;
++            plane.inverted = 1'b0;
++            plane.undecided = 1'b0;
++            plane.other_balanced = 1'b0;
++            plane.other_inverted = 1'b0;
+             planes.push_back(plane);
+             strobe.at = command + LOAD_LEAD;
+             strobe.color = color;
+@@ -974,6 +1017,7 @@
+             end
+         end
+ 
++        plane_marks.push_back("------------");
+         display_half = ~display_half;
+         last_completion = completion;
+         first_strobes.push_back(start - FIRST_WORD + LOAD_LEAD);
+@@ -998,9 +1042,21 @@
+ 
+     // rst_n clears the display at once
+     function automatic void display_reset(longint kill_at);
++        balance_change_t cleared;
+         foreach (planes[i])
+-            if (planes[i].kill_at < 0)
++            if (planes[i].kill_at < 0) begin
+                 planes[i].kill_at = kill_at;
++                settle_plane(i, 1'b0);
++            end
++        for (int i = balance_changes.size() - 1; i >= 0; i--)
++            if (balance_changes[i].early >= kill_at)
++                balance_changes.delete(i);
++            else if (balance_changes[i].late >= kill_at)
++                balance_changes[i].late = kill_at - 1;
++        cleared.early = kill_at;
++        cleared.late = kill_at;
++        cleared.value = 1'b0;
++        balance_changes.push_back(cleared);
+         for (int i = strobes.size() - 1; i >= 0; i--)
+             if (strobes[i].at >= kill_at)
+                 strobes.delete(i);
+@@ -1049,14 +1105,23 @@
+                 end
+             end else if (planes[i].started && !planes[i].transferred && panel_xfer && now > planes[i].start_seen) begin
+                 planes[i].transferred = 1'b1;
++                planes[i].xfer_last = now;
+                 if (planes[i].slot > 0) begin
+-                    int load = int'(now - planes[i].command);
+                     int length = int'(now - planes[i].start_seen);
+-                    if (load > load_max) load_max = load;
+-                    if (load < load_min) load_min = load;
+                     if (length > plane_max) plane_max = length;
+                     if (length < plane_min) plane_min = length;
+                 end
++            end else if (planes[i].transferred && !planes[i].measured) begin
++                if (panel_xfer && now == planes[i].xfer_last + 1) begin
++                    planes[i].xfer_last = now;
++                end else begin
++                    planes[i].measured = 1'b1;
++                    if (planes[i].slot > 0) begin
++                        int load = int'(planes[i].xfer_last - planes[i].command);
++                        if (load > load_max) load_max = load;
++                        if (load < load_min) load_min = load;
++                    end
++                end
+             end
+         end
+     endfunction
+@@ -1103,6 +1168,94 @@
+         return '0;
+     endfunction
+ 
++    // one letter per plane, f with the bit clear, t or i with it set and true or inverted data
++    function automatic string plane_class(int i);
++        if (!planes[i].resolved)
++            return "-";
++        if (planes[i].undecided)
++            return "?";
++        if (!planes[i].balanced)
++            return "f";
++        return planes[i].inverted ? "i" : "t";
++    endfunction
++
++    function automatic void mark_plane(int i);
++        string marks;
++        string mark = plane_class(i);
++        if (planes[i].field >= plane_marks.size())
++            return;
++        marks = plane_marks[planes[i].field];
++        marks.putc(planes[i].slot, mark[0]);
++        plane_marks[planes[i].field] = marks;
++    endfunction
++
++    // polarity changes over at slot 0 of a red field, and is true whenever the bit is clear
++    function automatic bit polarity_after(int i, bit balanced, bit previous);
++        if (!balanced)
++            return 1'b0;
++        return previous ^ (planes[i].slot == 0 && planes[i].color == 0);
++    endfunction
++
++    // a load command takes the bit and the polarity of its own cycle
++    function automatic void resolve_plane(int i);
++        longint command = planes[i].command;
++        foreach (planes[j])
++            if (planes[j].undecided)
++                settle_plane(j, 1'b0);
++        while (balance_changes.size() > 0 && balance_changes[0].late <= command) begin
++            balance_taken = balance_changes[0].value;
++            if (!balance_taken)
++                polarity = 1'b0;
++            void'(balance_changes.pop_front());
++        end
++        planes[i].resolved = 1'b1;
++        planes[i].balanced = balance_taken;
++        planes[i].inverted = polarity_after(i, balance_taken, polarity);
++        if (balance_changes.size() > 0 && balance_changes[0].early <= command) begin
++            bit value = balance_changes[0].value;
++            if (balance_changes.size() > 1 && balance_changes[1].early <= command)
++                fail("bench: two DC_BALANCE writes within the window of one load command");
++            planes[i].undecided = 1'b1;
++            planes[i].other_balanced = value;
++            planes[i].other_inverted = polarity_after(i, value, value ? polarity : 1'b0);
++            if (planes[i].other_balanced == planes[i].balanced && planes[i].other_inverted == planes[i].inverted)
++                settle_plane(i, 1'b0);
++            else
++                balance_waiting = 1'b1;
++        end else begin
++            polarity = planes[i].inverted;
++        end
++        mark_plane(i);
++    endfunction
++
++    // after a write next to its load command a plane took the old value, or the new one, which is then used up
++    function automatic void settle_plane(int i, bit took_new);
++        if (!planes[i].undecided)
++            return;
++        if (took_new && balance_changes.size() > 0) begin
++            balance_taken = balance_changes[0].value;
++            void'(balance_changes.pop_front());
++            planes[i].balanced = planes[i].other_balanced;
++            planes[i].inverted = planes[i].other_inverted;
++        end else if (balance_changes.size() > 0) begin
++            balance_changes[0].early = planes[i].command + 1;
++        end
++        polarity = planes[i].inverted;
++        planes[i].undecided = 1'b0;
++        balance_waiting = 1'b0;
++        mark_plane(i);
++    endfunction
++
++    // word 0 tells the polarity, the second strobe cycle the strobe length
++    function automatic void observe_plane(int i, longint at, int slot);
++        if (at == planes[i].command + FIRST_WORD && planes[i].inverted != planes[i].other_inverted) begin
++            bit [31:0] word = plane_word(planes[i].buffer, planes[i].bank, 0);
++            settle_plane(i, seen_data[slot] == (word ^ {32{planes[i].other_inverted}}));
++        end else if (at == planes[i].command + LOAD_LEAD + 1) begin
++            settle_plane(i, seen_xfer[slot] == planes[i].other_balanced);
++        end
++    endfunction
++
+     function automatic void judge(longint at);
+         int slot = int'(at % 16);
+         bit [31:0] want_data = '0;
+@@ -1114,22 +1267,37 @@
+         bit [2:0]  want_led;
+ 
+         foreach (planes[i]) begin
++            if (planes[i].resolved || at < planes[i].command)
++                continue;
++            if (planes[i].kill_at >= 0 && planes[i].command >= planes[i].kill_at)
++                continue;
++            resolve_plane(i);
++        end
++        if (balance_waiting)
++            foreach (planes[i])
++                if (planes[i].undecided)
++                    observe_plane(i, at, slot);
++
++        foreach (planes[i]) begin
+             longint index = at - planes[i].command - FIRST_WORD;
++            bit [31:0] flip = {32{planes[i].inverted}};
+             if (planes[i].kill_at >= 0 && at >= planes[i].kill_at)
+                 continue;
+             if (planes[i].abort_at >= 0 && at > planes[i].abort_at) begin
+                 if (at <= planes[i].abort_at + 4 && !planes[i].gone && index >= 0 && index < PLANE_WORDS) begin
+-                    maybe_data |= plane_word(planes[i].buffer, planes[i].bank, int'(index));
++                    maybe_data |= plane_word(planes[i].buffer, planes[i].bank, int'(index)) ^ flip;
+                     maybe_start |= index == 0;
+                     maybe_plane = i;
+                 end
+                 continue;
+             end
+             if (index >= 0 && index < PLANE_WORDS) begin
+-                want_data |= plane_word(planes[i].buffer, planes[i].bank, int'(index));
++                want_data |= plane_word(planes[i].buffer, planes[i].bank, int'(index)) ^ flip;
+                 want_start |= index == 0;
+             end
+-            if (at == planes[i].command + LOAD_LEAD && planes[i].abort_at < 0)
++            if (planes[i].abort_at < 0 && at == planes[i].command + LOAD_LEAD)
++                want_xfer = 1'b1;
++            if (planes[i].abort_at < 0 && planes[i].balanced && at == planes[i].command + LOAD_LEAD + 1)
+                 want_xfer = 1'b1;
+         end
+ 
+@@ -1163,16 +1331,17 @@
+                 failures++;
+         end
+ 
+-        // retire what is behind the judged cycle
++        // retire what is well behind the judged cycle; a STATUS read is compared only when its frame ends
+         for (int i = planes.size() - 1; i >= 0; i--) begin
+-            longint stop = planes[i].command + LOAD_LEAD;
++            longint stop = planes[i].command + LOAD_LEAD + longint'(planes[i].balanced);
+             if (planes[i].abort_at >= 0)
+                 stop = planes[i].abort_at + 4;
+             if (planes[i].kill_at >= 0 && planes[i].kill_at < stop)
+                 stop = planes[i].kill_at;
+-            if (at > stop) begin
++            if (at > stop + 1000) begin
+                 if (planes[i].abort_at < 0 && planes[i].kill_at < 0)
+                     planes_checked++;
++                settle_plane(i, 1'b0);
+                 planes.delete(i);
+             end
+         end
+@@ -1191,11 +1360,11 @@
+             longint index = at - planes[i].command - FIRST_WORD;
+             if (index >= -FIRST_WORD && index <= PLANE_WORDS)
+                 if (planes[i].abort_at >= 0)
+-                    return $sformatf(" (field %0d slot %0d bank %0d word %0d, aborted)", planes[i].field, planes[i].slot,
+-                                     planes[i].bank, index);
++                    return $sformatf(" (field %0d slot %0d bank %0d word %0d %s, aborted)", planes[i].field, planes[i].slot,
++                                     planes[i].bank, index, plane_class(i));
+                 else
+-                    return $sformatf(" (field %0d slot %0d bank %0d word %0d)", planes[i].field, planes[i].slot,
+-                                     planes[i].bank, index);
++                    return $sformatf(" (field %0d slot %0d bank %0d word %0d %s)", planes[i].field, planes[i].slot,
++                                     planes[i].bank, index, plane_class(i));
+         end
+         return " (no plane due)";
+     endfunction
+--- a/tb/quetta_tb_runs.svh
++++ b/tb/quetta_tb_runs.svh
+@@ -2,6 +2,9 @@
+     function automatic real run_limit_ms(string name);
+         case (name)
+             "workload": return 12.0;
++            "dc_workload": return 12.0;
++            "dc_balance": return 16.0;
++            "dc_resets": return 16.0;
+             "still": return 14.0;
+             "display": return 20.0;
+             "resets": return 16.0;
+@@ -11,7 +14,10 @@
+ 
+     task automatic run_test(string name);
+         case (name)
+-            "workload": run_workload();
++            "workload": run_workload(1'b0);
++            "dc_workload": run_workload(1'b1);
++            "dc_balance": run_balance();
++            "dc_resets": run_balance_resets();
+             "orderings": run_orderings();
+             "still": run_still();
+             "gradient": run_gradient();
+@@ -163,12 +169,12 @@
+     endfunction
+ 
+     // sustained workload, fields back to back
+-    task automatic run_workload();
++    task automatic run_workload(bit balanced);
+         slot_entry_t entries [SLOTS];
+         slot_entry_t last [SLOTS];
+         image_kind = IMAGE_GENERATOR;
+         image_seed = 32'd1;
+-        digests_on = 1'b1;
++        digests_on = !balanced;
+         start_up();
+         if (core_period < 11.0 || core_period > 11.3 || host_period < 37.0)
+             fail("workload must run the core clock at 90 MHz and the host clock at 27 MHz");
+@@ -196,8 +202,24 @@
+         add_probe(124880, PROBE_CHECK, ADDR_COMMIT, 16'h0000);
+         add_probe(186320, PROBE_CHECK, ADDR_COMMIT, 16'h0000);
+         add_probe(186320, PROBE_CHECK, ADDR_STATUS, 16'h0000);
++
++        // with DC balancing the first frame is inverted and the second true
++        if (balanced) begin
++            reg_write(ADDR_CONTROL, 16'h0002);
++            reg_check(ADDR_CONTROL);
++        end
+         play();
+         wait_display_done();
++        if (balanced) begin
++            report_marks();
++            for (int f = 0; f < 3; f++)
++                expect_marks(f, "iiiiiiiiiiii", "dc_workload");
++            expect_marks(3, "tttttttttttt", "dc_workload");
++            reg_check(ADDR_CONTROL);
++            if (load_min != LOAD_LEAD + 1 || load_max != LOAD_LEAD + 1)
++                fail($sformatf("dc_workload: strobes end %0d to %0d cycles after their load commands, expected %0d",
++                               load_min, load_max, LOAD_LEAD + 1));
++        end
+         expect_field_count(4, "workload");
+         expect_colors("RGBR", "workload");
+         expect_cuts(0, "workload");
+@@ -850,3 +872,194 @@
+             reg_write(ADDR_ERROR, 16'h007F);
+         end
+     endtask
++
++    // slot 1 selects no bank and slot 8 is stretched, so that an inverted plane of ones and a
++    // plane that starts right after a held strobe both go out
++    function automatic void balance_table(output slot_entry_t entries [SLOTS]);
++        for (int s = 0; s < SLOTS; s++)
++            entries[s] = make_slot(s == 1 ? 15 : s, s == 8 ? 0 : 160, 900);
++    endfunction
++
++    function automatic longint plane_command(int field, int slot);
++        foreach (planes[i])
++            if (planes[i].field == field && planes[i].slot == slot)
++                return planes[i].command;
++        return -1;
++    endfunction
++
++    // until a cycle counted from the load command of a shown field's slot
++    task automatic wait_plane(int field, int slot, longint offset);
++        longint command = plane_command(field, slot);
++        while (command < 0) begin
++            wait_cycles(16);
++            command = plane_command(field, slot);
++        end
++        if (cycle > command + offset)
++            fail($sformatf("bench: field %0d slot %0d is past cycle %0d of its load", field, slot, offset));
++        wait_cycles(command + offset - cycle);
++    endtask
++
++    // a write whose 24th spi_sclk rising edge falls in a given cycle
++    task automatic write_in_cycle(longint at, bit [6:0] address, bit [15:0] data);
++        real lead = 2325.0 * spi_scale();
++        longint cycles = longint'($ceil(lead / core_period)) + 1;
++        if (at - cycles < cycle)
++            fail($sformatf("bench: cycle %0d is too close for a write", at));
++        wait_cycles(at - cycles - cycle);
++        #(real'(cycles) * core_period + core_period / 2.0 - lead);
++        reg_write(address, data);
++        if (control_written != at)
++            fail($sformatf("bench: write meant for cycle %0d came in cycle %0d", at, control_written));
++    endtask
++
++    function automatic void report_marks();
++        string line = "";
++        foreach (plane_marks[f])
++            line = {line, " ", plane_marks[f]};
++        $display("%s: planes of each field (f bit clear, t true, i inverted):%s", test_name, line);
++    endfunction
++
++    task automatic expect_marks(int field, string marks, string label, string other = "");
++        if (field >= plane_marks.size())
++            fail($sformatf("%s: field %0d was never shown", label, field));
++        else if (plane_marks[field] != marks && plane_marks[field] != other)
++            fail($sformatf("%s: planes of field %0d went out as %s, expected %s%s", label, field, plane_marks[field],
++                           marks, other == "" ? "" : {" or ", other}));
++    endtask
++
++    // read-back, then the bit set and cleared in mid-plane, in mid-frame and next to a load command
++    task automatic run_balance();
++        slot_entry_t entries [SLOTS];
++        image_kind = IMAGE_GENERATOR;
++        image_seed = 32'd11;
++        use_case_clock();
++        start_up();
++
++        // read-back beside RX_RESET and the reserved bits
++        reg_check(ADDR_CONTROL);
++        reg_write(ADDR_CONTROL, 16'h0002);
++        reg_check(ADDR_CONTROL);
++        reg_write(ADDR_CONTROL, 16'hFFFE);
++        reg_check(ADDR_CONTROL);
++        reg_write(ADDR_CONTROL, 16'h0003);
++        reg_check(ADDR_CONTROL);
++        reg_check(ADDR_STATUS);
++        reg_write(ADDR_CONTROL, 16'h0001);
++        reg_check(ADDR_CONTROL);
++        reg_write(ADDR_CONTROL, 16'hFFFC);
++        reg_check(ADDR_CONTROL);
++        reg_write(ADDR_CONTROL, 16'h0000);
++        reg_check(ADDR_CONTROL);
++
++        // four red fields, each one frame
++        balance_table(entries);
++        for (int c = 0; c < 3; c++)
++            add_table(0, c, entries);
++        add_write(0, ADDR_COMMIT, 16'h0007);
++        for (int f = 1; f < 4; f++)
++            add_write(FIELD_PIXELS * (f - 1) + 40000, ADDR_NEXT_COLOR, 16'h0000);
++        add_fields(4);
++        fork
++            play();
++            begin
++                // set in mid-plane, so slot 2 goes out as before and the rest of the frame true with the held strobe
++                wait_plane(0, 2, 300);
++                reg_write(ADDR_CONTROL, 16'h0002);
++
++                // first inverted frame, cleared and set again in mid-frame
++                wait_plane(1, 1, LOAD_LEAD + 40);
++                reg_write(ADDR_CONTROL, 16'h0000);
++                wait_plane(1, 4, LOAD_LEAD + 40);
++                reg_write(ADDR_CONTROL, 16'h0002);
++
++                // inverted again, cleared in mid-plane and set in mid-frame
++                wait_plane(2, 2, 300);
++                reg_write(ADDR_CONTROL, 16'h0000);
++                wait_plane(2, 5, LOAD_LEAD + 40);
++                reg_write(ADDR_CONTROL, 16'h0002);
++
++                // inverted again, cleared three cycles before slot 1's load command, where either value may be taken
++                wait_plane(3, 0, FIRST_WORD + 8);
++                write_in_cycle(plane_command(3, 1) - 3, ADDR_CONTROL, 16'h0000);
++                wait_plane(3, 4, LOAD_LEAD + 40);
++                reg_write(ADDR_CONTROL, 16'h0002);
++                wait_plane(3, 9, LOAD_LEAD + 40);
++                reg_write(ADDR_CONTROL, 16'h0000);
++            end
++        join
++        wait_display_done();
++        expect_field_count(4, "dc_balance");
++        expect_colors("RRRR", "dc_balance");
++        report_marks();
++        expect_marks(0, "fffttttttttt", "dc_balance");
++        expect_marks(1, "iifffttttttt", "dc_balance");
++        expect_marks(2, "iiiffftttttt", "dc_balance");
++        expect_marks(3, "iiffftttttff", "dc_balance", "ifffftttttff");
++        expect_error_register(7'h10, "dc_balance");
++        reg_check(ADDR_CONTROL);
++    endtask
++
++    // each reset alone with the bit set
++    task automatic run_balance_resets();
++        slot_entry_t entries [SLOTS];
++        image_kind = IMAGE_GENERATOR;
++        image_seed = 32'd12;
++        use_case_clock();
++        start_up();
++        balance_table(entries);
++        for (int c = 0; c < 3; c++)
++            write_table(c, entries);
++        reg_write(ADDR_COMMIT, 16'h0007);
++        reg_write(ADDR_CONTROL, 16'h0002);
++
++        // receiver reset in mid-plane of an inverted frame, then the host domain alone in reset with host_clk stopped
++        send_pixels(0, 0, FIELD_PIXELS, 1'b1);
++        send_pixels(1, 0, 5000, 1'b1);
++        host_stopped = 1'b1;
++        wait_plane(0, 3, 300);
++        reg_write(ADDR_CONTROL, 16'h0003);
++        reg_check(ADDR_CONTROL);
++        reg_check(ADDR_STATUS);
++        reg_write(ADDR_CONTROL, 16'h0002);
++        reg_check(ADDR_CONTROL);
++        wait_cycles(3000);
++        reg_check(ADDR_STATUS);
++        reg_check(ADDR_CONTROL);
++        host_stopped = 1'b0;
++        do
++            host_idle(1);
++        while (host_edges - rx_edges_early < 1);
++
++        // red again after the receiver reset, so a new frame, and RX_RESET written with bit 1 clear takes the bit with it
++        send_pixels(2, 0, FIELD_PIXELS, 1'b1);
++        wait_plane(1, 2, LOAD_LEAD + 40);
++        reg_write(ADDR_CONTROL, 16'h0001);
++        reg_check(ADDR_CONTROL);
++        reg_write(ADDR_CONTROL, 16'h0000);
++        wait_plane(1, 5, LOAD_LEAD + 40);
++        reg_write(ADDR_CONTROL, 16'h0002);
++
++        // rst_n in the second cycle of a held strobe of the next inverted frame, then an access as early as allowed
++        send_pixels(3, 0, FIELD_PIXELS, 1'b1);
++        wait_plane(2, 3, LOAD_LEAD + 1);
++        #(3.0);
++        pulse_reset(2.0 * core_period);
++        #(3.0 * core_period - 25.0 * spi_scale() + 0.5);
++        reg_check(ADDR_CONTROL);
++        reg_check(ADDR_STATUS);
++
++        // as on the frozen chip until the bit is set again
++        commit_table(0, entries);
++        send_pixels(4, 0, FIELD_PIXELS, 1'b1);
++        wait_plane(3, 6, LOAD_LEAD + 40);
++        reg_write(ADDR_CONTROL, 16'h0002);
++        wait_display_done();
++        expect_colors("RRRR", "dc_resets");
++        report_marks();
++        expect_marks(0, "iiiiiiiiiiii", "dc_resets");
++        expect_marks(1, "tttffftttttt", "dc_resets");
++        expect_marks(2, "iiii--------", "dc_resets");
++        expect_marks(3, "fffffffttttt", "dc_resets");
++        expect_error_register(7'h10, "dc_resets");
++        reg_check(ADDR_CONTROL);
++    endtask
+--- a/design.json
++++ b/design.json
+@@ -44,7 +44,10 @@
+       "+test=rx_reset",
+       "+test=orderings",
+       "+test=still",
+-      "+test=gradient"
++      "+test=gradient",
++      "+test=dc_workload",
++      "+test=dc_balance",
++      "+test=dc_resets"
+     ]
+   },
+   "spec": "doc/spec.rst",
