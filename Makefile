@@ -9,8 +9,10 @@ SIGNOFF_CORES ?= 8
 -include flow/chip.mk
 -include flow/scan.mk
 -include flow/xcheck.mk
+-include flow/eco.mk
+-include flow/handoff.mk
 
-.PHONY: help bench mutants coverage ci
+.PHONY: help bench mutants coverage ci handoff
 
 help:
 	@echo "make ci        checks run on every landing"
@@ -18,6 +20,7 @@ help:
 	@echo "make model     reference model on tests/cases"
 	@echo "make place     flow through detailed placement"
 	@echo "make signoff   whole sign-off run"
+	@echo "make handoff   hand-off views of the final chip"
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
