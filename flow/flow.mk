@@ -127,11 +127,13 @@ $(flow_results)/5_3_routed.odb: $(flow_keys)/route.key | $(flow_results)/5_1_grt
 
 route: $(flow_results)/5_3_routed.odb
 
-# ECO on the routed chip with sign-off's parasitics of it, in two rounds:
-# the second corrects what the estimates of the first round's new nets missed
+# ECO on the routed chip with sign-off's parasitics of it, in three rounds:
+# the second corrects what the estimates of the first round's new nets
+# missed, and the third repairs shift-mode hold on the tester inputs, which
+# the func rounds leave to the estimates of the tree stage
 eco_run = $(orfs) run RUN_SCRIPT=$(abspath flow/route_eco.tcl) ECO_INPUT=$(1) ECO_OUTPUT=$(2) \
     ECO_SPEF_DIR=$(abspath build/signoff/$(3)/parasitics) ECO_HOLD_MARGIN=0.05 CORNERS="slow typ fast" \
-    RUN_LOG_NAME_STEM=$(4)
+    RUN_LOG_NAME_STEM=$(4) ECO_SDC=$(5)
 eco_parasitics = signoff run signoff/quetta.toml --only parasitics -D final=$(1) --out build/signoff/$(2) \
     -j $(FLOW_THREADS) > build/signoff/$(2).log || true; \
     for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
@@ -145,14 +147,21 @@ build/signoff/eco_parasitics/parasitics/slow_1p08V_125C.spef: $(flow_results)/5_
 
 $(flow_results)/5_4_eco_1.odb: $(flow_keys)/eco.key build/signoff/eco_parasitics/parasitics/slow_1p08V_125C.spef \
     | $(flow_results)/5_3_routed.odb
-	$(call eco_run,5_3_routed.odb,5_4_eco_1.odb,eco_parasitics,5_4_eco_1)
+	$(call eco_run,5_3_routed.odb,5_4_eco_1.odb,eco_parasitics,5_4_eco_1,5_route.sdc)
 	test -f $@
 
 build/signoff/eco_parasitics_2/parasitics/slow_1p08V_125C.spef: $(flow_results)/5_4_eco_1.odb
 	$(call eco_parasitics,$<,eco_parasitics_2)
 
-$(flow_results)/5_route.odb: build/signoff/eco_parasitics_2/parasitics/slow_1p08V_125C.spef
-	$(call eco_run,5_4_eco_1.odb,5_route.odb,eco_parasitics_2,5_5_eco_2)
+$(flow_results)/5_4_eco_2.odb: build/signoff/eco_parasitics_2/parasitics/slow_1p08V_125C.spef
+	$(call eco_run,5_4_eco_1.odb,5_4_eco_2.odb,eco_parasitics_2,5_5_eco_2,5_route.sdc)
+	test -f $@
+
+build/signoff/eco_parasitics_3/parasitics/slow_1p08V_125C.spef: $(flow_results)/5_4_eco_2.odb
+	$(call eco_parasitics,$<,eco_parasitics_3)
+
+$(flow_results)/5_route.odb: build/signoff/eco_parasitics_3/parasitics/slow_1p08V_125C.spef
+	$(call eco_run,5_4_eco_2.odb,5_route.odb,eco_parasitics_3,5_6_eco_shift,4_2_shift.sdc)
 	test -f $@
 
 eco: $(flow_results)/5_route.odb

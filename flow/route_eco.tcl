@@ -1,10 +1,11 @@
 # Hold, slew and capacitance repair on the routed chip, on the parasitics that
-# sign-off extracts from it (ECO_SPEF_DIR, one SPEF a corner). Cells that the
+# sign-off extracts from it (ECO_SPEF_DIR, one SPEF a corner), in the mode
+# whose constraints ECO_SDC names. Cells that the
 # repair leaves alone are locked while the new ones are legalized, and only
 # the nets that touch a new or resized cell are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
-load_design $::env(ECO_INPUT) 5_route.sdc
+load_design $::env(ECO_INPUT) $::env(ECO_SDC)
 source $::env(FASTROUTE_TCL)
 
 foreach {corner name} {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} {
