@@ -336,7 +336,7 @@
              "workload": return 12.0;
 +            "dc_workload": return 12.0;
 +            "dc_balance": return 16.0;
-+            "dc_resets": return 16.0;
++            "dc_resets": return 20.0;
              "still": return 14.0;
              "display": return 20.0;
              "resets": return 16.0;
@@ -392,7 +392,7 @@
          expect_field_count(4, "workload");
          expect_colors("RGBR", "workload");
          expect_cuts(0, "workload");
-@@ -850,3 +872,194 @@
+@@ -850,3 +872,258 @@
              reg_write(ADDR_ERROR, 16'h007F);
          end
      endtask
@@ -496,18 +496,20 @@
 +                wait_plane(1, 4, LOAD_LEAD + 40);
 +                reg_write(ADDR_CONTROL, 16'h0002);
 +
-+                // inverted again, cleared in mid-plane and set in mid-frame
-+                wait_plane(2, 2, 300);
++                // inverted again, cleared in mid-plane of the stretched slot 8, whose last words
++                // follow slot 9's load command, then set in mid-frame
++                wait_plane(2, 8, 300);
 +                reg_write(ADDR_CONTROL, 16'h0000);
-+                wait_plane(2, 5, LOAD_LEAD + 40);
++                wait_plane(2, 9, LOAD_LEAD + 40);
 +                reg_write(ADDR_CONTROL, 16'h0002);
 +
-+                // inverted again, cleared three cycles before slot 1's load command, where either value may be taken
++                // inverted again, cleared three cycles before slot 1's load command, where either value may be
++                // taken, set in mid-frame, and cleared in slot 8 again, whose held strobe follows slot 9's command
 +                wait_plane(3, 0, FIRST_WORD + 8);
 +                write_in_cycle(plane_command(3, 1) - 3, ADDR_CONTROL, 16'h0000);
 +                wait_plane(3, 4, LOAD_LEAD + 40);
 +                reg_write(ADDR_CONTROL, 16'h0002);
-+                wait_plane(3, 9, LOAD_LEAD + 40);
++                wait_plane(3, 8, 300);
 +                reg_write(ADDR_CONTROL, 16'h0000);
 +            end
 +        join
@@ -517,23 +519,67 @@
 +        report_marks();
 +        expect_marks(0, "fffttttttttt", "dc_balance");
 +        expect_marks(1, "iifffttttttt", "dc_balance");
-+        expect_marks(2, "iiiffftttttt", "dc_balance");
-+        expect_marks(3, "iiffftttttff", "dc_balance", "ifffftttttff");
++        expect_marks(2, "iiiiiiiiiftt", "dc_balance");
++        expect_marks(3, "iifffttttfff", "dc_balance", "iffffttttfff");
 +        expect_error_register(7'h10, "dc_balance");
 +        reg_check(ADDR_CONTROL);
 +    endtask
 +
-+    // each reset alone with the bit set
++    // long slots 5 and 6 and a stretched slot 7, so that the next field can complete next to slot 7's held strobe;
++    // slot 8 reads no bank, since its reads would make the last word's write wait in every other cycle
++    function automatic void cut_table(output slot_entry_t entries [SLOTS]);
++        balance_table(entries);
++        entries[5] = make_slot(5, 4095, 900);
++        entries[6] = make_slot(6, 922, 900);
++        entries[7] = make_slot(7, 0, 900);
++        entries[8] = make_slot(12, 160, 900);
++    endfunction
++
++    // cycles from the call to the completion of a whole field sent without a gap
++    localparam longint COMPLETION_LEAD = 75867;
++
++    longint completion_targets [int];
++
++    // a whole field that completes a given number of cycles after the strobe of a shown field's slot 7
++    task automatic send_field_completing(int field, int shown, longint offset);
++        longint completion;
++        longint start;
++        while (fields_shown <= shown)
++            wait_cycles(16);
++        completion = plane_command(shown, 7) + LOAD_LEAD + offset;
++        completion_targets[shown + 1] = completion;
++
++        // host_clk is restarted 5 ns after a core_clk edge, so that the completion follows that edge by a fixed count
++        start = completion - COMPLETION_LEAD;
++        wait_cycles(start - 4 - cycle);
++        host_stopped = 1'b1;
++        wait_cycles(start - cycle);
++        #(5.0);
++        host_stopped = 1'b0;
++        #(1.0);
++        send_pixels(field, 0, FIELD_PIXELS, 1'b1);
++    endtask
++
++    function automatic void expect_completions();
++        foreach (completion_targets[f]) begin
++            longint completion = f < first_strobes.size() ? first_strobes[f] - LOAD_LEAD - 2 : -1;
++            if (completion != completion_targets[f])
++                fail($sformatf("bench: field %0d completed in cycle %0d, %0d cycles from its target", f, completion,
++                               completion - completion_targets[f]));
++        end
++    endfunction
++
++    // each reset alone with the bit set, and cuts next to a held strobe
 +    task automatic run_balance_resets();
 +        slot_entry_t entries [SLOTS];
++        slot_entry_t cuts [SLOTS];
 +        image_kind = IMAGE_GENERATOR;
 +        image_seed = 32'd12;
 +        use_case_clock();
 +        start_up();
++        cut_table(cuts);
 +        balance_table(entries);
-+        for (int c = 0; c < 3; c++)
-+            write_table(c, entries);
-+        reg_write(ADDR_COMMIT, 16'h0007);
++        commit_table(0, cuts);
 +        reg_write(ADDR_CONTROL, 16'h0002);
 +
 +        // receiver reset in mid-plane of an inverted frame, then the host domain alone in reset with host_clk stopped
@@ -554,48 +600,74 @@
 +            host_idle(1);
 +        while (host_edges - rx_edges_early < 1);
 +
-+        // red again after the receiver reset, so a new frame, and RX_RESET written with bit 1 clear takes the bit with it
-+        send_pixels(2, 0, FIELD_PIXELS, 1'b1);
++        // red again after the receiver reset, so a new frame; it completes two cycles before slot 7's strobe,
++        // which is aborted with its load
++        send_field_completing(2, 0, -2);
++
++        // RX_RESET written with bit 1 clear takes the bit with it
 +        wait_plane(1, 2, LOAD_LEAD + 40);
 +        reg_write(ADDR_CONTROL, 16'h0001);
 +        reg_check(ADDR_CONTROL);
 +        reg_write(ADDR_CONTROL, 16'h0000);
 +        wait_plane(1, 5, LOAD_LEAD + 40);
 +        reg_write(ADDR_CONTROL, 16'h0002);
++        expect_error_register(7'h30, "dc_resets cut");
++        reg_write(ADDR_ERROR, 16'h0030);
 +
-+        // rst_n in the second cycle of a held strobe of the next inverted frame, then an access as early as allowed
-+        send_pixels(3, 0, FIELD_PIXELS, 1'b1);
-+        wait_plane(2, 3, LOAD_LEAD + 1);
++        // completions in the cycle before slot 7's strobe, then in its first cycle, so that the strobe goes out
++        // with both cycles and the aborted load of slot 8 ends in the second; the green field continues the frame
++        send_field_completing(3, 1, -1);
++        send_field_completing(4, 2, 0);
++
++        // rst_n in the second cycle of a held strobe, then an access as early as allowed
++        wait_plane(3, 3, LOAD_LEAD + 1);
 +        #(3.0);
 +        pulse_reset(2.0 * core_period);
 +        #(3.0 * core_period - 25.0 * spi_scale() + 0.5);
 +        reg_check(ADDR_CONTROL);
 +        reg_check(ADDR_STATUS);
 +
-+        // as on the frozen chip until the bit is set again
++        // as on the frozen chip until the bit is set again, then rst_n in the word 0 cycle that follows a held strobe
 +        commit_table(0, entries);
-+        send_pixels(4, 0, FIELD_PIXELS, 1'b1);
-+        wait_plane(3, 6, LOAD_LEAD + 40);
++        send_pixels(5, 0, FIELD_PIXELS, 1'b1);
++        wait_plane(4, 6, LOAD_LEAD + 40);
 +        reg_write(ADDR_CONTROL, 16'h0002);
++        wait_plane(4, 9, FIRST_WORD);
++        #(3.0);
++        pulse_reset(2.0 * core_period);
++        #(3.0 * core_period - 25.0 * spi_scale() + 0.5);
++        reg_check(ADDR_CONTROL);
 +        wait_display_done();
-+        expect_colors("RRRR", "dc_resets");
++        expect_completions();
++        expect_colors("RRRGR", "dc_resets");
++        expect_cuts(3, "dc_resets");
++        $display("dc_resets: aborted loads showed up to %0d cycles of words after the completion", aborted_words_max);
 +        report_marks();
-+        expect_marks(0, "iiiiiiiiiiii", "dc_resets");
-+        expect_marks(1, "tttffftttttt", "dc_resets");
-+        expect_marks(2, "iiii--------", "dc_resets");
-+        expect_marks(3, "fffffffttttt", "dc_resets");
-+        expect_error_register(7'h10, "dc_resets");
++        expect_marks(0, "iiiiiiiii---", "dc_resets");
++        expect_marks(1, "tttfffttt---", "dc_resets");
++        expect_marks(2, "iiiiiiiii---", "dc_resets");
++        expect_marks(3, "iiii--------", "dc_resets");
++        expect_marks(4, "fffffffttt--", "dc_resets");
++        expect_error_register(7'h00, "dc_resets");
 +        reg_check(ADDR_CONTROL);
 +    endtask
 --- a/design.json
 +++ b/design.json
-@@ -44,7 +44,10 @@
+@@ -36,7 +36,7 @@
+     "data": [],
+     "seconds": 40,
+     "plusargs": [
+-      "+test=workload",
++      "+test=dc_workload",
+       "+test=registers",
+       "+test=resets",
+       "+test=framing",
+@@ -44,7 +44,9 @@
        "+test=rx_reset",
        "+test=orderings",
        "+test=still",
 -      "+test=gradient"
 +      "+test=gradient",
-+      "+test=dc_workload",
 +      "+test=dc_balance",
 +      "+test=dc_resets"
      ]
