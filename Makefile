@@ -10,6 +10,7 @@ SIGNOFF_CORES ?= 8
 -include flow/scan.mk
 -include flow/xcheck.mk
 -include flow/eco.mk
+-include flow/eco_flow.mk
 -include flow/handoff.mk
 
 .PHONY: help bench mutants coverage ci handoff
@@ -19,7 +20,7 @@ help:
 	@echo "make bench     lock, design and bench through signoff"
 	@echo "make model     reference model on tests/cases"
 	@echo "make place     flow through detailed placement"
-	@echo "make signoff   whole sign-off run"
+	@echo "make signoff   whole sign-off run, frozen and ECO chips"
 	@echo "make handoff   hand-off views of the final chip"
 
 bench:

@@ -15,7 +15,7 @@ flow_var = $(shell $(orfs) print-$(1) | sed -n 's/^$(1): //p')
 
 .PHONY: synth floorplan global_place place cts global_route route eco final gds chip flow-ci \
     flow-image flow-image-routed check-ci check-ci-bad check-floorplan check-floorplan-bad check-duty-cycle \
-    check-duty-cycle-bad check-clock-lead check-clock-lead-bad flow-faults flow-force signoff
+    check-duty-cycle-bad check-clock-lead check-clock-lead-bad flow-faults flow-force signoff signoff-quetta
 
 # a key file is rewritten only when its digest changes, so make sees a new
 # date on it exactly when the stage's inputs differ
@@ -298,21 +298,33 @@ check-clock-lead-bad:
 flow-faults: check-ci-bad check-floorplan-bad check-duty-cycle-bad check-clock-lead-bad
 
 # whole sign-off run on the routed chip, then the project's own checks; every
-# part runs, and the target fails if any of them does
+# part runs, and the target fails if any of them does. The ECO chip
+# (flow/eco_flow.mk) follows the frozen one.
 final_odb := $(flow_results)/6_final.odb
 chip_gds := $(flow_results)/quetta_chip.gds
 final_spef := $(flow_results)/6_final.spef
 
-signoff: $(chip_gds)
-	status=0; \
+# sign-off under /usr/bin/time, then the own checks on one chip:
+# configuration, output name, final database, chain description, flow SPEF
+# and the four-state design description
+signoff_chip = status=0; \
 	mkdir -p build/signoff; \
-	/usr/bin/time -v -o build/signoff/quetta_time.log \
-	    signoff run signoff/quetta.toml -j $(FLOW_THREADS) --out build/signoff/quetta $(SIGNOFF_ARGS) || status=1; \
-	grep 'Maximum resident\|Elapsed' build/signoff/quetta_time.log || status=1; \
-	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(final_odb) || status=1; \
-	$(MAKE) --no-print-directory xcheck || status=1; \
-	$(MAKE) --no-print-directory check-clock-lead LEAD_ODB=$(final_odb) \
-	    LEAD_SPEF=build/signoff/quetta/parasitics/slow_1p08V_125C.spef || status=1; \
-	$(call check_floorplan_run,$(final_odb)) || status=1; \
-	$(MAKE) --no-print-directory check-duty-cycle DUTY_ODB=$(final_odb) DUTY_SPEF=$(final_spef) || status=1; \
+	/usr/bin/time -v -o build/signoff/$(2)_time.log \
+	    signoff run signoff/$(1) -j $(FLOW_THREADS) --out build/signoff/$(2) $(SIGNOFF_ARGS) || status=1; \
+	grep 'Maximum resident\|Elapsed' build/signoff/$(2)_time.log || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(3) SCAN_CHAINS=$(4) scan_out=build/scan/$(2) || status=1; \
+	$(MAKE) --no-print-directory xcheck XCHECK_DESIGN=$(6) XCHECK_DIR=build/xcheck/$(2) || status=1; \
+	$(MAKE) --no-print-directory check-clock-lead LEAD_ODB=$(3) \
+	    LEAD_SPEF=build/signoff/$(2)/parasitics/slow_1p08V_125C.spef || status=1; \
+	$(call check_floorplan_run,$(3)) || status=1; \
+	$(MAKE) --no-print-directory check-duty-cycle DUTY_ODB=$(3) DUTY_SPEF=$(5) || status=1; \
 	exit $$status
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-quetta || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-quetta: $(chip_gds)
+	$(call signoff_chip,quetta.toml,quetta,$(final_odb),$(flow_results)/scan_chains.txt,$(final_spef),design.json)

@@ -1,4 +1,5 @@
 XCHECK_DIR ?= build/xcheck
+XCHECK_DESIGN ?= design.json
 
 xcheck_kit := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 xcheck_models := $(xcheck_kit)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -6,7 +7,7 @@ xcheck_models := $(xcheck_kit)/sg13g2_stdcell/verilog/sg13g2_udp.v \
     $(xcheck_kit)/sg13g2_io/verilog/sg13g2_io.v \
     $(xcheck_kit)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(xcheck_kit)/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v
-xcheck_rtl := $(shell jq -r '.files[]' design.json)
+xcheck_rtl := $(shell jq -r '.files[]' $(XCHECK_DESIGN))
 xcheck_bench := tb/xcheck/quetta_xcheck_tb.sv
 xcheck_compile := iverilog -g2012 -DFUNCTIONAL -s quetta_xcheck_tb
 
@@ -16,8 +17,8 @@ xcheck_kit_sorry := sorry: ifnone with an edge-sensitive path
 .PHONY: xcheck xcheck-bad
 
 # four-state run from an unknown start
-$(XCHECK_DIR)/xcheck.vvp: design.json $(xcheck_models) $(xcheck_rtl) $(xcheck_bench)
-	@test -n "$(xcheck_rtl)" || { echo "XCHECK FAIL: no RTL files listed in design.json"; exit 1; }
+$(XCHECK_DIR)/xcheck.vvp: $(XCHECK_DESIGN) $(xcheck_models) $(xcheck_rtl) $(xcheck_bench)
+	@test -n "$(xcheck_rtl)" || { echo "XCHECK FAIL: no RTL files listed in $(XCHECK_DESIGN)"; exit 1; }
 	mkdir -p $(@D)
 	$(xcheck_compile) -o $@ $(xcheck_models) $(xcheck_rtl) $(xcheck_bench) > $(@D)/compile.log 2>&1; \
 	    status=$$?; grep -v "$(xcheck_kit_sorry)" $(@D)/compile.log; test $$status -eq 0 || { rm -f $@; exit 1; }
