@@ -132,11 +132,22 @@ $(eval $(call handoff_rules,$(HANDOFF_DIR),$(HANDOFF_ODB),$(HANDOFF_GDS),$(HANDO
 
 handoff: $(HANDOFF_DIR)/SHA256SUMS
 
+# the ECO chip (flow/eco_flow.mk)
+HANDOFF_ECO_DIR ?= build/handoff/quetta_eco
+HANDOFF_ECO_RUN ?= ECO flow of commit $(shell git describe --always --dirty)
+
+$(eval $(call handoff_rules,$(HANDOFF_ECO_DIR),$(eco_results)/6_final.odb,$(eco_chip_gds),build/signoff/quetta_eco,HANDOFF_ECO_RUN))
+
+handoff: $(HANDOFF_ECO_DIR)/SHA256SUMS
+
 # the committed pad list
 runs/pad_list.csv: $(HANDOFF_DIR)/$(handoff_top)_pads.csv
 	cp $< $@
 
-pad-list: runs/pad_list.csv
+runs/pad_list_eco.csv: $(HANDOFF_ECO_DIR)/$(handoff_top)_pads.csv
+	cp $< $@
+
+pad-list: runs/pad_list.csv runs/pad_list_eco.csv
 
 # the pad list generator on a missing database, a wrong pad count and two
 # pads in one place; a sign-off report without its section, and one missing
