@@ -127,13 +127,16 @@ $(flow_results)/5_3_routed.odb: $(flow_keys)/route.key | $(flow_results)/5_1_grt
 
 route: $(flow_results)/5_3_routed.odb
 
-# ECO on the routed chip with sign-off's parasitics of it, in three rounds:
-# the second corrects what the estimates of the first round's new nets
-# missed, and the third repairs shift-mode hold on the tester inputs, which
-# the func rounds leave to the estimates of the tree stage
+# ECO on the routed chip with sign-off's parasitics of it, in four rounds:
+# two in func mode, the second correcting what the estimates of the first
+# round's new nets missed, then two in shift mode for the tester inputs,
+# which the func rounds leave to the estimates of the tree stage. The last
+# round holds 0.15 ns of hold margin, since the third round's estimates of
+# its new nets missed by up to 0.17 ns and shift setup has 9 ns to spare.
 eco_run = $(orfs) run RUN_SCRIPT=$(abspath flow/route_eco.tcl) ECO_INPUT=$(1) ECO_OUTPUT=$(2) \
-    ECO_SPEF_DIR=$(abspath build/signoff/$(3)/parasitics) ECO_HOLD_MARGIN=0.05 CORNERS="slow typ fast" \
+    ECO_SPEF_DIR=$(abspath build/signoff/$(3)/parasitics) ECO_HOLD_MARGIN=$(6) CORNERS="slow typ fast" \
     RUN_LOG_NAME_STEM=$(4) ECO_SDC=$(5)
+eco_shift_margin := 0.15
 eco_parasitics = signoff run signoff/quetta.toml --only parasitics -D final=$(1) --out build/signoff/$(2) \
     -j $(FLOW_THREADS) > build/signoff/$(2).log || true; \
     for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
@@ -147,28 +150,38 @@ build/signoff/eco_parasitics/parasitics/slow_1p08V_125C.spef: $(flow_results)/5_
 
 $(flow_results)/5_4_eco_1.odb: $(flow_keys)/eco.key build/signoff/eco_parasitics/parasitics/slow_1p08V_125C.spef \
     | $(flow_results)/5_3_routed.odb
-	$(call eco_run,5_3_routed.odb,5_4_eco_1.odb,eco_parasitics,5_4_eco_1,5_route.sdc)
+	$(call eco_run,5_3_routed.odb,5_4_eco_1.odb,eco_parasitics,5_4_eco_1,5_route.sdc,0.05)
 	test -f $@
 
 build/signoff/eco_parasitics_2/parasitics/slow_1p08V_125C.spef: $(flow_results)/5_4_eco_1.odb
 	$(call eco_parasitics,$<,eco_parasitics_2)
 
 $(flow_results)/5_4_eco_2.odb: build/signoff/eco_parasitics_2/parasitics/slow_1p08V_125C.spef
-	$(call eco_run,5_4_eco_1.odb,5_4_eco_2.odb,eco_parasitics_2,5_5_eco_2,5_route.sdc)
+	$(call eco_run,5_4_eco_1.odb,5_4_eco_2.odb,eco_parasitics_2,5_5_eco_2,5_route.sdc,0.05)
 	test -f $@
 
 build/signoff/eco_parasitics_3/parasitics/slow_1p08V_125C.spef: $(flow_results)/5_4_eco_2.odb
 	$(call eco_parasitics,$<,eco_parasitics_3)
 
-$(flow_results)/5_route.odb: build/signoff/eco_parasitics_3/parasitics/slow_1p08V_125C.spef
-	$(call eco_run,5_4_eco_2.odb,5_route.odb,eco_parasitics_3,5_6_eco_shift,4_2_shift.sdc)
+$(flow_results)/5_4_eco_3.odb: build/signoff/eco_parasitics_3/parasitics/slow_1p08V_125C.spef
+	$(call eco_run,5_4_eco_2.odb,5_4_eco_3.odb,eco_parasitics_3,5_6_eco_shift,4_2_shift.sdc,0.05)
+	test -f $@
+
+$(flow_keys)/eco_shift.key: $(flow_keys)/eco.key flow-force
+	$(call refresh_key,route,$(flow_keys)/eco.key shift_rounds $(eco_shift_margin))
+
+build/signoff/eco_parasitics_4/parasitics/slow_1p08V_125C.spef: $(flow_results)/5_4_eco_3.odb
+	$(call eco_parasitics,$<,eco_parasitics_4)
+
+$(flow_results)/5_route.odb: $(flow_keys)/eco_shift.key build/signoff/eco_parasitics_4/parasitics/slow_1p08V_125C.spef
+	$(call eco_run,5_4_eco_3.odb,5_route.odb,eco_parasitics_4,5_7_eco_shift_2,4_2_shift.sdc,$(eco_shift_margin))
 	test -f $@
 
 eco: $(flow_results)/5_route.odb
 
 # final database, netlist, parasitics and GDS
-$(flow_keys)/final.key: $(flow_keys)/eco.key flow-force
-	$(call refresh_key,final,$(flow_keys)/eco.key)
+$(flow_keys)/final.key: $(flow_keys)/eco_shift.key flow-force
+	$(call refresh_key,final,$(flow_keys)/eco_shift.key)
 
 $(flow_results)/6_final.odb: $(flow_keys)/final.key | $(flow_results)/5_route.odb
 	$(orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
