@@ -137,7 +137,7 @@ eco_run = $(orfs) run RUN_SCRIPT=$(abspath flow/route_eco.tcl) ECO_INPUT=$(1) EC
     ECO_SPEF_DIR=$(abspath build/signoff/$(3)/parasitics) ECO_HOLD_MARGIN=$(6) CORNERS="slow typ fast" \
     RUN_LOG_NAME_STEM=$(4) ECO_SDC=$(5)
 eco_shift_margin := 0.15
-eco_parasitics = signoff run signoff/quetta.toml --only parasitics -D final=$(1) --out build/signoff/$(2) \
+eco_parasitics = mkdir -p build/signoff; signoff run signoff/quetta.toml --only parasitics -D final=$(1) --out build/signoff/$(2) \
     -j $(FLOW_THREADS) > build/signoff/$(2).log || true; \
     for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
         test -s build/signoff/$(2)/parasitics/$$corner.spef || { tail build/signoff/$(2).log; exit 1; }; done
