@@ -18,6 +18,33 @@ with placement parasitics and ideal clocks unless the stage says otherwise.
      - DRC
      - Cell area (um2)
      - Utilization
+   * - :doc:`closure` (third whole run, flow of 710db16)
+     - whole sign-off run on the routed, filled chip after four ECO rounds: SIGNOFF PASS
+     - +0.385 func, +8.970 shift (slow)
+     - 0 (no failing endpoint)
+     - +0.142 (fast, both modes)
+     - 0
+     - 0 router violations, 0 DRC markers; LVS clean
+     - 972,613
+     - 53.07% (52.10% placed)
+   * - :doc:`closure` (second whole run, flow of 5aa0f5f, stopped)
+     - whole sign-off run after three ECO rounds, stopped at the slack miss
+     - see record
+     - see record
+     - -0.117 (shift, slow)
+     - 0
+     - not reached
+     - see record
+     - see record
+   * - :doc:`closure` (first whole run, flow of eb8b261)
+     - whole sign-off run after two ECO rounds
+     - +0.386 func, +8.970 shift (slow)
+     - -3.315 (shift hold)
+     - -0.540 (shift, slow)
+     - 0
+     - 0 router violations, 0 DRC markers; LVS clean
+     - 963,479
+     - 53.00%
    * - :doc:`second_pass`
      - whole sign-off run on the routed, filled chip (extracted, propagated)
      - +0.94 func, +8.97 shift (slow)

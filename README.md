@@ -19,11 +19,24 @@ registers and panel unit above the 53-pad south row.
 
 ## Status
 
-Not signed off. The whole sign-off run (`make signoff`) has been made on the
-routed chip of commit fb39894, built from an empty build folder, and every
-miss stands in `signoff/pending` with its figure. The record is
-`runs/second_pass.rst`. Later commits change documents, the pending list and
-one crossing entry of `signoff/quetta.toml`, not the flow.
+Not signed off as a design yet: the frozen chip has SIGNOFF PASS, but one
+own check failed in the same run and the ECO chip's run is listed below.
+
+Frozen chip: SIGNOFF PASS. The whole sign-off run of `make signoff-quetta`
+on the chip of the flow of commit 710db16 passed every check, both modes and
+all three corners (record: `runs/closure.rst`, figures: `runs/signoff.csv`).
+In the same make, four of the five own checks passed; the floorplan check
+failed on the utilization of the final database (53.07% against 52% +/- 1.0),
+which stands in `signoff/pending`. Synthesis to placement came from the build
+folder, with unchanged content keys. A clean clone built from an empty build
+folder reproduced the placed, tree and routed databases bit for bit, but the
+whole make has not yet been run from empty in one go.
+
+ECO chip (DC balancing): specified, reviewed, patched, benched and built on
+the frozen chip's final database (`eco/`, `flow/eco_patch.tcl`). Its whole
+sign-off run is listed under Targets and results with the run that made it.
+
+Release 1.0 is not declared: `signoff run --release` has not been run.
 
 RTL freeze: the RTL is frozen at commit a8eb8bd. After the freeze an RTL
 change needs a reason from a report, a review or a failing test. Core
@@ -37,12 +50,13 @@ utilization at freeze, by `scripts/check_floorplan.tcl` on the placed chip
 | specification, interface, design review, reference model | closed |
 | RTL (N = 6 orderings), testbench, mutants, coverage | closed; RTL frozen at a8eb8bd |
 | constraints, floorplan, pad ring, power grid, placement, scan chains | closed, checked in CI |
-| clock trees, routing, route ECO | done; clock-pin slew on 4 pins open |
+| clock trees, routing, route ECO (four rounds) | closed |
 | timing, both modes, every corner | closed: no negative slack |
-| GDS with seal ring and fill, DRC | done; 800 um window density open on 10 windows |
-| LVS | closed: every pin, port and device matches |
-| electrical limits | open: 1 slew and 60 capacitance misses |
-| DC-balancing ECO | open |
+| GDS with seal ring and fill, DRC, LVS | closed: no marker, no mismatch |
+| electrical limits, clock-pin slew | closed |
+| floorplan check on the final database | open: utilization 53.07% |
+| DC-balancing ECO | built; see its sign-off row |
+| hand-off views (`make handoff`), release 1.0 | hand-off written; release not run |
 
 Size: the requirements estimate about 29,000 standard cells. The locked
 `cells` limit of 58,000 is a bar against a synthesis that runs away, set at
@@ -55,7 +69,8 @@ and 6 is inside the accepted range.
 
 ## Targets and results
 
-Figures from the whole sign-off run of fb39894 unless the row says otherwise.
+Frozen chip: the whole run of `make signoff-quetta` on the flow of 710db16,
+unless the row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -65,19 +80,24 @@ Figures from the whole sign-off run of fb39894 unless the row says otherwise.
 | synthesized cells (estimate 29,000; bar 58,000) | 58,000 | 31,695 (`synth_cells`) | whole run |
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | whole run |
 | coverage, lines and branches | 90% | 100%, 100% | whole run |
-| core utilization at freeze | 52% | 52.10% placed | check_floorplan.tcl at 422e0f1 |
-| die | | 4,889 x 3,800 um, 18.58 mm2 | |
-| setup WNS, func, slow / typ / fast | 0 ns | +0.942 / +1.551 / +1.812 ns, TNS 0 | whole run |
-| hold WNS, func, slow / typ / fast | 0 ns | +0.166 / +0.091 / +0.036 ns, TNS 0 | whole run |
+| core utilization at freeze | 52% | 52.10% placed; 53.07% final | check_floorplan.tcl at 422e0f1; whole run |
+| die | 18,549,000 to 18,606,000 um2 | 4,889 x 3,800 um, 18,578,200 um2 | whole run |
+| setup WNS, func, slow / typ / fast | 0 ns | +0.385 / +1.777 / +1.966 ns, TNS 0 | whole run |
+| hold WNS, func, slow / typ / fast | 0 ns | +0.293 / +0.190 / +0.142 ns, TNS 0 | whole run |
 | setup WNS, shift, slow / typ / fast | 0 ns | +8.970 / +9.838 / +10.313 ns, TNS 0 | whole run |
-| hold WNS, shift, slow / typ / fast | 0 ns | +0.166 / +0.091 / +0.036 ns, TNS 0 | whole run |
-| SRAM clock lead, slow | 0.8 to 1.2 ns | 0.865 to 1.078 ns, all 12 banks | make signoff, own check on sign-off's slow parasitics |
-| panel bus at 45% and 55% duty | 0 ns | +0.477 setup (slow, 45%), +2.421 hold (slow, 55%) | make signoff, own check on the flow's extraction |
-| static 0.75% (8.9 mV) drop | 3% | 0.75% (8.9 mV) | whole run |
-| power on the workload | | 57.6 mW (workload of 9.57 ms) | whole run |
-| DRC | no marker | 10 markers, all 800 um window density (Activ 3, Metal2 3, Metal3 2, Metal4 1, Metal5 1); no other rule | whole run |
+| hold WNS, shift, slow / typ / fast | 0 ns | +0.152 / +0.190 / +0.142 ns, TNS 0 | whole run |
+| clock-pin slew, typ | 150 ps | 94.4 ps | whole run |
+| slew, capacitance, fanout | Liberty and SDC | no pin over, listed pad pins aside | whole run |
+| SRAM clock lead, slow | 0.8 to 1.2 ns | 0.908 to 1.055 ns, all 12 banks | make signoff-quetta, own check on sign-off's slow parasitics |
+| panel bus at 45% and 55% duty | 0 ns | +0.799 setup (slow, 45%), +2.206 hold (slow, 55%) | make signoff-quetta, own check on the flow's extraction |
+| static IR drop | 3% | 0.75% (8.96 mV) | whole run |
+| power on the workload | | 57.8 mW (workload of 9.57 ms) | whole run |
+| DRC | no marker | 0 (main deck with density; extra rules not run) | whole run |
 | LVS | no mismatch | 0 | whole run |
-| scan shift, routed netlist | every bit | 38,944 bits, 8 chains, pass | make signoff |
+| scan shift, routed netlist | every bit | 38,944 bits, 8 chains, pass | make signoff-quetta |
+| four-state reset | no unknown | 0 unknown of 40 control outputs | make signoff-quetta |
+| sign-off's peak memory | | 28.9 GB (largest process, -j 6), 59 minutes | whole run |
+| CI time | 20 minutes | 19.2 minutes (10 passed, 0 failed) | clean clone of 95718d6 |
 
 The kit's SRAM has its fast view characterized at -55 C, while the standard
 cells' fast corner is at -40 C. Sign-off's fast corner (fast_1p32V_m40C)
@@ -93,8 +113,10 @@ The test command, which CI runs on every landing through `.ci/run`:
 It runs the sign-off command's lock, design, bench, mutant and coverage
 checks, the reference model and its agreement with the bench, the four-state reset
 simulation, the flow through placement with its own checks and the
-sign-off's early check on the placed database, and the scan shift
-simulation, then prints `N passed, N failed`.
+sign-off's early check on the placed database, the scan shift
+simulation, and sign-off's lock, design and bench checks on the ECO's
+patched copy, then prints `N passed, N failed`. The sign-off function checks
+run beside the flow.
 
 | Target | What it does |
 |---|---|
@@ -109,7 +131,14 @@ simulation, then prints `N passed, N failed`.
 | `make eco` | two ECO rounds on sign-off's parasitics of the routed chip |
 | `make chip` | final database, GDS, seal ring and density fill |
 | `make flow-image-routed` | `runs/routed.png` from the final GDS |
-| `make signoff` | the whole sign-off run and the own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | `signoff-quetta`, then `signoff-eco` |
+| `make signoff-quetta` | the whole sign-off run of the frozen chip and the own checks on it (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make eco-source` | the patched copy of the sources under `build/eco` (`eco/rtl.patch`, `eco/bench.patch`) |
+| `make eco-bench`, `eco-mutants`, `eco-coverage` | sign-off's function checks on the patched copy |
+| `make eco-chip` | the DC-balancing ECO on the frozen chip's final database, to the sealed and filled GDS |
+| `make signoff-eco` | the whole sign-off run of the ECO chip (`signoff/quetta_eco.toml`) and the own checks on it |
+| `make handoff` | hand-off views of both chips under `build/handoff` |
+| `make handoff-bad` | the hand-off's checks on bad inputs, where they must fail |
 
 `build/` is where everything is built. It may be a link to a cache folder.
 
@@ -119,8 +148,8 @@ The project needs these installed tools: `signoff` (the project's sign-off
 command; only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts
 with the IHP SG13G2 platform (`FLOW_HOME`), the IHP SG13G2 kit (`PDK_ROOT`),
 Yosys with its built-in slang front end, OpenROAD, OpenSTA, Verilator, Icarus
-Verilog, KLayout, Magic and Netgen, plus `make`, `jq` and Python 3 from the
-distribution.
+Verilog, KLayout, Magic and Netgen, plus `make`, `jq`, `patch`, GNU `time` (for `make signoff`) and Python 3
+from the distribution.
 
 ## Documents
 
@@ -130,3 +159,5 @@ distribution.
 - `doc/integration.rst`: board and start-up notes
 - `doc/model.rst`: what the reference model covers
 - `runs/runs.rst`: the table of flow runs, with a record of each
+- `eco/README.rst`: the DC-balancing ECO's patches and how make applies them
+- `runs/pad_list.csv`: the pad list, generated by `flow/pad_list.tcl`
