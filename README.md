@@ -34,7 +34,9 @@ whole make has not yet been run from empty in one go.
 
 ECO chip (DC balancing): specified, reviewed, patched, benched and built on
 the frozen chip's final database (`eco/`, `flow/eco_patch.tcl`). Its whole
-sign-off run is listed under Targets and results with the run that made it.
+sign-off run passed 30 checks and failed only `record` (run without
+`--record`): 66 cells added, 0 removed, moved or resized, 0.136% against the
+2% limit (`runs/eco.rst`).
 
 Release 1.0 is not declared: `signoff run --release` has not been run.
 
