@@ -57,3 +57,7 @@ eco-chip: $(eco_results)/1_2_yosys.v $(eco_chip_gds)
 # whole sign-off run on the ECO chip, then the own checks on it
 signoff-eco: eco-chip
 	$(call signoff_chip,quetta_eco.toml,quetta_eco,$(eco_results)/6_final.odb,$(eco_results)/scan_chains.txt,$(eco_results)/6_final.spef,$(eco_dir)/design.json)
+
+# layout picture of the ECO chip, signal layers
+runs/routed_eco.png: $(eco_results)/6_final.gds flow/routed_image.py
+	$(FLOW_PYTHON) flow/routed_image.py $< $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $@

@@ -55,6 +55,19 @@ Every design check passed, frozen and equiv included: setup WNS +0.384 ns,
 hold WNS +0.074 ns, 0 DRC markers, LVS clean, load_cycles 1,926. The record
 check failed only because the run was made without ``--record``. Sign-off's
 counts: cells_added 66, cells_removed 0, cells_moved 0, cells_resized 0,
-0.136% of the frozen standard cells against the 2% limit. The floorplan
-check failed on utilization (53.08%), as on the frozen chip; the other own
-checks of that make were not read before this record was written.
+0.136% of the frozen standard cells against the 2% limit. Sign-off took 58.5 minutes,
+with its largest process at 28.8 GB.
+
+The own checks of the same make::
+
+    SCAN SIM PASS        39,136 bits, chain lengths 110 1222 1215 1215 1215 1215 1216 1216
+    XCHECK PASS          four-state reset on the patched RTL
+    CLOCK LEAD PASS      0.908 to 1.054 ns over the twelve banks, sign-off's slow parasitics
+    DUTY CYCLE PASS      worst setup +0.788 ns (slow, 45% high), worst hold +2.188 ns (slow, 55% high)
+    FLOORPLAN CHECK FAIL utilization 53.08% is not within 1.0 of 52%
+
+The floorplan miss is the frozen chip's (pending list). ``runs/routed_eco.png``
+is the ECO chip's routed layout (``make runs/routed_eco.png``).
+
+Not run: the ECO run with ``--record``, the ECO chip's hand-off views
+(``make handoff``), ``signoff run --release``.

@@ -18,6 +18,15 @@ with placement parasitics and ideal clocks unless the stage says otherwise.
      - DRC
      - Cell area (um2)
      - Utilization
+   * - :doc:`eco` (ECO chip, flow of 710db16)
+     - whole sign-off run of the DC-balancing ECO chip: 30 checks pass, record fails (run without --record)
+     - +0.384 (slow)
+     - 0 (no failing endpoint)
+     - +0.074
+     - 0
+     - 0 DRC markers; LVS clean
+     - 973,964
+     - 53.08%
    * - :doc:`closure` (third whole run, flow of 710db16)
      - whole sign-off run on the routed, filled chip after four ECO rounds: SIGNOFF PASS
      - +0.385 func, +8.970 shift (slow)

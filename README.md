@@ -34,9 +34,17 @@ whole make has not yet been run from empty in one go.
 
 ECO chip (DC balancing): specified, reviewed, patched, benched and built on
 the frozen chip's final database (`eco/`, `flow/eco_patch.tcl`). Its whole
-sign-off run passed 30 checks and failed only `record` (run without
-`--record`): 66 cells added, 0 removed, moved or resized, 0.136% against the
-2% limit (`runs/eco.rst`).
+sign-off run (`make signoff-eco`, flow of 710db16) passed 30 checks and failed
+only `record`, since it was run without `--record`: 66 cells added, 0 removed,
+moved or resized, 0.136% against the 2% limit, setup WNS +0.384 ns, hold WNS
++0.074 ns, 0 DRC markers, LVS clean. Its own checks passed except the
+floorplan utilization (53.08%). Both misses stand in `signoff/pending`
+(`runs/eco.rst`, picture `runs/routed_eco.png`).
+
+Figures in this README come from the whole runs of the flow of commit
+710db16 (frozen: `make signoff-quetta`; ECO: `make signoff-eco`) unless a row
+names another run. Later commits change documents, records and the pending
+list only.
 
 Release 1.0 is not declared: `signoff run --release` has not been run.
 
@@ -56,9 +64,10 @@ utilization at freeze, by `scripts/check_floorplan.tcl` on the placed chip
 | timing, both modes, every corner | closed: no negative slack |
 | GDS with seal ring and fill, DRC, LVS | closed: no marker, no mismatch |
 | electrical limits, clock-pin slew | closed |
-| floorplan check on the final database | open: utilization 53.07% |
-| DC-balancing ECO | built; see its sign-off row |
-| hand-off views (`make handoff`), release 1.0 | hand-off written; release not run |
+| floorplan check on the final database | open: utilization 53.07% (frozen), 53.08% (ECO) |
+| DC-balancing ECO: specification, review, patches, bench, ECO stage | closed; 30 of 31 sign-off checks pass |
+| DC-balancing ECO: recorded run, hand-off views, release 1.0 | open |
+| hand-off views (`make handoff`) | frozen chip built (pad list committed); ECO chip not built |
 
 Size: the requirements estimate about 29,000 standard cells. The locked
 `cells` limit of 58,000 is a bar against a synthesis that runs away, set at
