@@ -218,10 +218,12 @@ check_ci_run = ( for mode in func shift; do \
     grep 'note\|CI CHECK' $(flow_reports)/check_ci_$$mode.log; \
     done )
 
-check_floorplan_run = ( FLOORPLAN_ODB=$(or $(1),$(placed_odb)) MACRO_PLACE_HALO="$(call flow_var,MACRO_PLACE_HALO)" \
+# $(1): database (the placed one by default), $(2): stage, placed or final
+check_floorplan_run = ( FLOORPLAN_ODB=$(or $(1),$(placed_odb)) FLOORPLAN_STAGE=$(or $(2),placed) \
+    MACRO_PLACE_HALO="$(call flow_var,MACRO_PLACE_HALO)" \
     MIN_ROUTING_LAYER=$(call flow_var,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_var,MAX_ROUTING_LAYER) \
-    $(openroad_batch) scripts/check_floorplan.tcl > $(flow_reports)/check_floorplan.log 2>&1; \
-    status=$$?; grep 'FAIL\|PASS\|utilization\|scan' $(flow_reports)/check_floorplan.log; exit $$status )
+    $(openroad_batch) scripts/check_floorplan.tcl > $(flow_reports)/check_floorplan_$(or $(2),placed).log 2>&1; \
+    status=$$?; grep 'FAIL\|PASS\|utilization\|scan' $(flow_reports)/check_floorplan_$(or $(2),placed).log; exit $$status )
 
 check-ci: $(placed_odb)
 	$(check_ci_run)
@@ -261,6 +263,18 @@ check-floorplan-bad: $(placed_odb)
 	grep -m 1 'FAIL cell .* lies in a macro keep-out' $(flow_checks)/floorplan_bad.log
 	grep 'FAIL MAX_ROUTING_LAYER Metal4 against the top layer Metal5' $(flow_checks)/floorplan_bad.log
 	grep 'FAIL flip-flop plain_flop has no scan input' $(flow_checks)/floorplan_bad.log
+	grep 'FAIL macro extra_sram belongs to no bank' $(flow_checks)/floorplan_bad.log
+	grep 'FAIL utilization .* is not within 1.0 of 52%' $(flow_checks)/floorplan_bad.log
+	! FLOORPLAN_ODB=$(flow_checks)/floorplan_bad.odb FLOORPLAN_STAGE=final MACRO_PLACE_HALO="$(call flow_var,MACRO_PLACE_HALO)" \
+	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	    $(openroad_batch) scripts/check_floorplan.tcl > $(flow_checks)/floorplan_bad_final.log 2>&1
+	grep 'note: utilization is judged on the placed database' $(flow_checks)/floorplan_bad_final.log
+	! grep 'FAIL utilization' $(flow_checks)/floorplan_bad_final.log
+	grep 'FAIL bank 5 is MX, not R0' $(flow_checks)/floorplan_bad_final.log
+	! FLOORPLAN_ODB=$(placed_odb) FLOORPLAN_STAGE=routed MACRO_PLACE_HALO="$(call flow_var,MACRO_PLACE_HALO)" \
+	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	    $(openroad_batch) scripts/check_floorplan.tcl > $(flow_checks)/floorplan_bad_stage.log 2>&1
+	grep 'FLOORPLAN CHECK FAIL: FLOORPLAN_STAGE is routed' $(flow_checks)/floorplan_bad_stage.log
 	@echo "check_floorplan.tcl failed on the faulty copy, as it must"
 
 # panel bus at the extremes of the core_clk duty cycle; DUTY_ODB and DUTY_SPEF
@@ -329,7 +343,8 @@ signoff_chip = status=0; \
 	$(MAKE) --no-print-directory xcheck XCHECK_DESIGN=$(6) XCHECK_DIR=build/xcheck/$(2) || status=1; \
 	$(MAKE) --no-print-directory check-clock-lead LEAD_ODB=$(3) \
 	    LEAD_SPEF=build/signoff/$(2)/parasitics/slow_1p08V_125C.spef || status=1; \
-	$(call check_floorplan_run,$(3)) || status=1; \
+	$(call check_floorplan_run,$(placed_odb),placed) || status=1; \
+	$(call check_floorplan_run,$(3),final) || status=1; \
 	$(MAKE) --no-print-directory check-duty-cycle DUTY_ODB=$(3) DUTY_SPEF=$(5) || status=1; \
 	exit $$status
 

@@ -32,7 +32,37 @@ read_spef $::env(HANDOFF_SPEF)
 report_parasitic_annotation
 
 set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
+set writing_model [expr {[info exists ::env(HANDOFF_LIBERTY)] && $::env(HANDOFF_LIBERTY) ne ""}]
+if {$writing_model} {
+    # The timing model is written from the constraints without their
+    # set_driving_cell lines, since write_timing_model folds an input's driving
+    # cell into every arc from it and the board or top adds its own driver. The
+    # driving cells are applied after the model, before the port report, so
+    # that the report times the ports as sign-off does.
+    set sdc [open $::env(HANDOFF_SDC)]
+    set lines [split [read $sdc] \n]
+    close $sdc
+    set model_sdc [file rootname $::env(HANDOFF_LIBERTY)]_model.sdc
+    set kept {}
+    set drivers {}
+    foreach line $lines {
+        if {[regexp {^\s*set_driving_cell\M} $line]} {
+            if {[string index [string trimright $line] end] eq "\\"} {
+                fail_all "a set_driving_cell line continues onto the next one: $line"
+            }
+            lappend drivers $line
+        } else {
+            lappend kept $line
+        }
+    }
+    set out [open $model_sdc w]
+    puts $out [join $kept \n]
+    close $out
+    read_sdc $model_sdc
+    puts "timing model constraints: [llength $drivers] set_driving_cell lines left out of [file tail $::env(HANDOFF_SDC)]"
+} else {
+    read_sdc $::env(HANDOFF_SDC)
+}
 
 # Paths are read only after a full timing update, since get_property on an
 # unpropagated graph crashes the timer.
@@ -46,7 +76,7 @@ proc memory {field} {
     format "%.0f MB" [expr {$kilobytes / 1024.0}]
 }
 
-if {[info exists ::env(HANDOFF_LIBERTY)] && $::env(HANDOFF_LIBERTY) ne ""} {
+if {$writing_model} {
     set start [clock milliseconds]
     set before [memory VmRSS]
     write_timing_model -library_name ${design}_$corner -cell_name $design $::env(HANDOFF_LIBERTY)
@@ -66,6 +96,10 @@ if {[info exists ::env(HANDOFF_LIBERTY)] && $::env(HANDOFF_LIBERTY) ne ""} {
             fail_all "timing model [file tail $::env(HANDOFF_LIBERTY)]: $what"
         }
     }
+    foreach line $drivers {
+        eval $line
+    }
+    sta::worst_slack -max
 }
 
 # worst setup and hold path of every signal port

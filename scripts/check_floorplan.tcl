@@ -1,12 +1,32 @@
 # usage: openroad -exit scripts/check_floorplan.tcl, with FLOORPLAN_ODB set to a
-# placed database and the flow's MACRO_PLACE_HALO, MIN_ROUTING_LAYER and
-# MAX_ROUTING_LAYER in the environment
+# database and the flow's MACRO_PLACE_HALO, MIN_ROUTING_LAYER and
+# MAX_ROUTING_LAYER in the environment. FLOORPLAN_STAGE is "placed" (the
+# default) or "final".
+#
+# The specification sets the core utilization at RTL freeze (52%), and the
+# outline is sized from it; it is judged on the placed database, which holds
+# the frozen netlist with scan and placement repair. The final database adds
+# the clock tree, hold and route-repair buffers and antenna diodes, so at
+# "final" the figure is printed and not judged; pads, macros, keep-outs,
+# routing layers and scan flip-flops are judged at both stages.
 foreach name {FLOORPLAN_ODB MACRO_PLACE_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FLOORPLAN CHECK FAIL: $name is not set"
         exit 1
     }
     set setting($name) $::env($name)
+}
+set stage placed
+if {[info exists ::env(FLOORPLAN_STAGE)] && $::env(FLOORPLAN_STAGE) ne ""} {
+    set stage $::env(FLOORPLAN_STAGE)
+}
+if {$stage ni {placed final}} {
+    puts "FLOORPLAN CHECK FAIL: FLOORPLAN_STAGE is $stage, not placed or final"
+    exit 1
+}
+if {![file exists $::env(FLOORPLAN_ODB)]} {
+    puts "FLOORPLAN CHECK FAIL: no database $::env(FLOORPLAN_ODB)"
+    exit 1
 }
 read_db $::env(FLOORPLAN_ODB)
 set block [ord::get_db_block]
@@ -43,9 +63,11 @@ foreach inst [$block getInsts] {
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set core_height [expr {100.0 * ($cell_area + $macro_area) / $target_pct / [microns [$core dx]]}]
-puts [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2); %.0f%% needs a core %.0f um tall" \
-    $utilization $cell_area $macro_area $core_area $target_pct $core_height]
-if {abs($utilization - $target_pct) > $tolerance_pct} {
+puts [format "utilization %.2f%% at the %s stage (cells %.0f um2, macros %.0f um2, core %.0f um2); %.0f%% needs a core %.0f um tall" \
+    $utilization $stage $cell_area $macro_area $core_area $target_pct $core_height]
+if {$stage eq "final"} {
+    puts "note: utilization is judged on the placed database; the final figure is printed only"
+} elseif {abs($utilization - $target_pct) > $tolerance_pct} {
     fail [format "utilization %.2f%% is not within %.1f of %.0f%%" $utilization $tolerance_pct $target_pct]
 }
 

@@ -1,5 +1,7 @@
 # deliberate faults for scripts/check_floorplan.tcl: a mirrored SRAM, two
-# south pads swapped, a cell in a macro keep-out and a plain flip-flop
+# south pads swapped, a cell in a macro keep-out, a plain flip-flop, and a
+# thirteenth SRAM that belongs to no bank and puts the utilization about four
+# points over the target
 read_db $::env(BAD_INPUT)
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -35,5 +37,9 @@ foreach cell [$block getInsts] {
 set flop [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dfrbpq_1] plain_flop]
 $flop setLocation [$core xMin] [$core yMin]
 $flop setPlacementStatus PLACED
+
+set extra [odb::dbInst_create $block [[ord::get_db] findMaster RM_IHPSG13_1P_2048x64_c2_bm_bist] extra_sram]
+$extra setLocation [$core xMin] [$core yMin]
+$extra setPlacementStatus FIRM
 
 write_db $::env(BAD_OUTPUT)
