@@ -222,8 +222,10 @@ check_ci_run = ( for mode in func shift; do \
 check_floorplan_run = ( FLOORPLAN_ODB=$(or $(1),$(placed_odb)) FLOORPLAN_STAGE=$(or $(2),placed) \
     MACRO_PLACE_HALO="$(call flow_var,MACRO_PLACE_HALO)" \
     MIN_ROUTING_LAYER=$(call flow_var,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_var,MAX_ROUTING_LAYER) \
-    $(openroad_batch) scripts/check_floorplan.tcl > $(flow_reports)/check_floorplan_$(or $(2),placed).log 2>&1; \
-    status=$$?; grep 'FAIL\|PASS\|utilization\|scan' $(flow_reports)/check_floorplan_$(or $(2),placed).log; exit $$status )
+    $(openroad_batch) scripts/check_floorplan.tcl > $(call floorplan_log,$(1),$(2)) 2>&1; \
+    status=$$?; grep 'FAIL\|PASS\|utilization\|scan' $(call floorplan_log,$(1),$(2)); exit $$status )
+# log beside the database's own reports: the variant's folder name and the stage
+floorplan_log = $(flow_reports)/check_floorplan_$(notdir $(patsubst %/,%,$(dir $(or $(1),$(placed_odb)))))_$(or $(2),placed).log
 
 check-ci: $(placed_odb)
 	$(check_ci_run)
