@@ -65,7 +65,10 @@ if any of them, or a section of a copied report, is missing.
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``. The timing models use the kit's standard-cell and I/O
 Liberty of each corner and the SRAM's flow view (its fast view is the kit's
--55 C one).
+-55 C one). Each model is written in a session that loads its own corner
+alone, from the func constraints without their ``set_driving_cell`` line, so
+the input arcs hold no board driver and the user adds its own. The port
+reports in ``timing/`` do apply the driver, as sign-off does.
 
 The SPEF copies declare ``/`` as hierarchy divider, where sign-off's files
 declare ``|``. The names in them are the flat names of the netlist, which
