@@ -3,9 +3,9 @@ ECO sources
 
 DC balancing is added to the signed-off chip as an engineering change. Its
 behaviour is given in the Quetta-BPS specification, section DC balancing
-(ECO). The frozen RTL, testbench, model and test cases stay as they are, so
-make still rebuilds the frozen chip from them, and the ECO's source changes
-are kept here as patches.
+(ECO). The frozen RTL, testbench, model, test cases and model agreement
+script stay as they are, so make still rebuilds and checks the frozen chip
+from them, and the ECO's source changes are kept here as patches.
 
 .. list-table::
    :header-rows: 1
@@ -17,15 +17,26 @@ are kept here as patches.
        b/rtl/... It touches only the register block, the sequencer, the panel
        output and the wiring between them in quetta_core.
    * - bench.patch
-     - The testbench change, a unified diff against tb/ (and tests/cases/,
-       model/ or design.json where needed).
+     - The testbench change, a unified diff against tb/ and design.json. Runs
+       that have a model case print one ``LOAD`` line per plane, with the
+       polarity and strobe length seen at the pins.
+   * - model.patch
+     - The reference model change, a unified diff against model/,
+       scripts/check_model_agreement.py and tests/cases/. Each load of the
+       model takes its polarity and strobe length, the agreement script
+       compares the ``LOAD`` lines as well as the digests, and two cases
+       describe the dc_workload and dc_balance runs (see Reference model,
+       section DC balancing (ECO)).
 
 Applying the patches
 --------------------
 
-``make eco-source`` copies rtl/, tb/, model/, tests/ and design.json into
-build/eco/src/ and applies rtl.patch and then bench.patch there with
+``make eco-source`` copies rtl/, tb/, model/, tests/, design.json and
+scripts/check_model_agreement.py into build/eco/src/ and applies rtl.patch,
+bench.patch and then model.patch there with
 ``patch -p1 --forward --no-backup-if-mismatch``. A rejected hunk stops make.
+The copied agreement script finds the model, the cases and design.json
+beside it, so it runs the patched ones.
 It then writes build/eco/design.json, the patched copy's design.json with
 every path into the copied trees moved under build/eco/src/, so that
 ``signoff`` run from the project root reads the patched copy. The copy is
@@ -42,6 +53,10 @@ changes.
    * - ``make eco-bench``
      - lock, design and bench checks of signoff/quetta_eco.toml, results in
        build/eco/signoff/bench/
+   * - ``make eco-model``
+     - the patched model's unit tests, then the patched agreement script on
+       the logs in build/eco/signoff/bench/ that the last ``make eco-bench``
+       left, which fails when they are missing
    * - ``make eco-mutants``
      - mutants on the patched copy, results in build/eco/signoff/mutants/
    * - ``make eco-coverage``

@@ -1,6 +1,6 @@
 --- a/tb/quetta_tb.sv
 +++ b/tb/quetta_tb.sv
-@@ -150,9 +150,32 @@
+@@ -150,9 +150,36 @@
          bit     started;
          longint start_seen;
          bit     transferred;
@@ -13,6 +13,10 @@
 +        bit     undecided;
 +        bit     other_balanced;
 +        bit     other_inverted;
++        int     words_true;
++        int     words_inverted;
++        int     strobe_cycles;
++        bit     reported;
      } plane_t;
      plane_t     planes [$];
  
@@ -33,7 +37,7 @@
      typedef struct {
          longint at;
          int     color;
-@@ -223,6 +246,7 @@
+@@ -223,6 +250,7 @@
  
      function automatic void reset_registers();
          rx_bit = 1'b0;
@@ -41,7 +45,7 @@
          next_color = 0;
          irq_enable = '0;
          commit_bits = '0;
-@@ -690,6 +714,7 @@
+@@ -690,6 +718,7 @@
              return;
          case (address)
              ADDR_CONTROL: begin
@@ -49,7 +53,7 @@
                  if (data[0] && !rx_bit) begin
                      rx_bit = 1'b1;
                      rx_set_time = $realtime;
-@@ -704,6 +729,14 @@
+@@ -704,6 +733,14 @@
                      rx_edges_late = -1;
                      capture_release_edges();
                  end
@@ -64,7 +68,7 @@
              end
              ADDR_NEXT_COLOR: begin
                  if (now - last_start_cycle < 60)
-@@ -800,7 +833,7 @@
+@@ -800,7 +837,7 @@
              ADDR_ID:
                  value = ID_VALUE;
              ADDR_CONTROL:
@@ -73,15 +77,16 @@
              ADDR_NEXT_COLOR: begin
                  value = 16'(next_color);
                  if (at - last_start_cycle < 80 || (at - rx_change_cycle < 20 && rx_bit))
-@@ -926,6 +959,7 @@
+@@ -926,6 +963,8 @@
                  aborts_seen++;
                  planes[i].abort_at = completion + 1;
                  remove_strobe(strobe);
 +                settle_plane(i, 1'b0);
++                report_load(i);
              end
          end
          for (int i = stretch_due.size() - 1; i >= 0; i--)
-@@ -962,6 +996,15 @@
+@@ -962,6 +1001,19 @@
              plane.started = 1'b0;
              plane.start_seen = -1;
              plane.transferred = 1'b0;
@@ -94,10 +99,14 @@
 +            plane.undecided = 1'b0;
 +            plane.other_balanced = 1'b0;
 +            plane.other_inverted = 1'b0;
++            plane.words_true = 0;
++            plane.words_inverted = 0;
++            plane.strobe_cycles = 0;
++            plane.reported = 1'b0;
              planes.push_back(plane);
              strobe.at = command + LOAD_LEAD;
              strobe.color = color;
-@@ -974,6 +1017,7 @@
+@@ -974,6 +1026,7 @@
              end
          end
  
@@ -105,7 +114,7 @@
          display_half = ~display_half;
          last_completion = completion;
          first_strobes.push_back(start - FIRST_WORD + LOAD_LEAD);
-@@ -998,9 +1042,21 @@
+@@ -998,9 +1051,22 @@
  
      // rst_n clears the display at once
      function automatic void display_reset(longint kill_at);
@@ -115,6 +124,7 @@
 +            if (planes[i].kill_at < 0) begin
                  planes[i].kill_at = kill_at;
 +                settle_plane(i, 1'b0);
++                report_load(i);
 +            end
 +        for (int i = balance_changes.size() - 1; i >= 0; i--)
 +            if (balance_changes[i].early >= kill_at)
@@ -128,7 +138,7 @@
          for (int i = strobes.size() - 1; i >= 0; i--)
              if (strobes[i].at >= kill_at)
                  strobes.delete(i);
-@@ -1049,14 +1105,23 @@
+@@ -1049,14 +1115,23 @@
                  end
              end else if (planes[i].started && !planes[i].transferred && panel_xfer && now > planes[i].start_seen) begin
                  planes[i].transferred = 1'b1;
@@ -155,7 +165,7 @@
              end
          end
      endfunction
-@@ -1103,6 +1168,94 @@
+@@ -1103,6 +1178,115 @@
          return '0;
      endfunction
  
@@ -247,10 +257,31 @@
 +        end
 +    endfunction
 +
++    // runs with a model case print one line per plane, taken from the pins
++    function automatic void report_load(int i);
++        string shown;
++        if (planes[i].reported)
++            return;
++        planes[i].reported = 1'b1;
++        if (!digests_on)
++            return;
++        if (planes[i].kill_at >= 0)
++            shown = "lost";
++        else if (planes[i].abort_at >= 0)
++            shown = "aborted";
++        else if (planes[i].words_true == PLANE_WORDS)
++            shown = $sformatf("data=true strobe=%0d", planes[i].strobe_cycles);
++        else if (planes[i].words_inverted == PLANE_WORDS)
++            shown = $sformatf("data=inverted strobe=%0d", planes[i].strobe_cycles);
++        else
++            shown = $sformatf("data=mixed strobe=%0d", planes[i].strobe_cycles);
++        $display("LOAD field=%0d slot=%0d bank=%0d %s", planes[i].field, planes[i].slot, planes[i].bank, shown);
++    endfunction
++
      function automatic void judge(longint at);
          int slot = int'(at % 16);
          bit [31:0] want_data = '0;
-@@ -1114,22 +1267,37 @@
+@@ -1114,25 +1298,60 @@
          bit [2:0]  want_led;
  
          foreach (planes[i]) begin
@@ -291,7 +322,30 @@
                  want_xfer = 1'b1;
          end
  
-@@ -1163,16 +1331,17 @@
++        // polarity and strobe length as the pins show them, for each plane's LOAD line
++        if (digests_on)
++            foreach (planes[i]) begin
++                longint index = at - planes[i].command - FIRST_WORD;
++                longint held = at - planes[i].command - LOAD_LEAD;
++                if (planes[i].reported || planes[i].abort_at >= 0 || index < 0 || held > 2)
++                    continue;
++                if (index < PLANE_WORDS) begin
++                    bit [31:0] word = plane_word(planes[i].buffer, planes[i].bank, int'(index));
++                    if (seen_data[slot] == word)
++                        planes[i].words_true++;
++                    else if (seen_data[slot] == ~word)
++                        planes[i].words_inverted++;
++                end else if (held >= 0 && seen_xfer[slot] && planes[i].strobe_cycles == held) begin
++                    planes[i].strobe_cycles++;
++                end
++                if (held == 2)
++                    report_load(i);
++            end
++
+         if (maybe_plane >= 0 && seen_data[slot] == (want_data | maybe_data) && seen_start[slot] == (want_start | maybe_start)
+             && seen_xfer[slot] == want_xfer) begin
+             int extra = int'(at - planes[maybe_plane].abort_at);
+@@ -1163,16 +1382,17 @@
                  failures++;
          end
  
@@ -312,7 +366,7 @@
                  planes.delete(i);
              end
          end
-@@ -1191,11 +1360,11 @@
+@@ -1191,11 +1411,11 @@
              longint index = at - planes[i].command - FIRST_WORD;
              if (index >= -FIRST_WORD && index <= PLANE_WORDS)
                  if (planes[i].abort_at >= 0)
@@ -352,7 +406,7 @@
              "orderings": run_orderings();
              "still": run_still();
              "gradient": run_gradient();
-@@ -163,12 +169,12 @@
+@@ -163,7 +169,7 @@
      endfunction
  
      // sustained workload, fields back to back
@@ -361,12 +415,6 @@
          slot_entry_t entries [SLOTS];
          slot_entry_t last [SLOTS];
          image_kind = IMAGE_GENERATOR;
-         image_seed = 32'd1;
--        digests_on = 1'b1;
-+        digests_on = !balanced;
-         start_up();
-         if (core_period < 11.0 || core_period > 11.3 || host_period < 37.0)
-             fail("workload must run the core clock at 90 MHz and the host clock at 27 MHz");
 @@ -196,8 +202,24 @@
          add_probe(124880, PROBE_CHECK, ADDR_COMMIT, 16'h0000);
          add_probe(186320, PROBE_CHECK, ADDR_COMMIT, 16'h0000);
@@ -392,7 +440,7 @@
          expect_field_count(4, "workload");
          expect_colors("RGBR", "workload");
          expect_cuts(0, "workload");
-@@ -850,3 +872,258 @@
+@@ -850,3 +872,259 @@
              reg_write(ADDR_ERROR, 16'h007F);
          end
      endtask
@@ -457,6 +505,7 @@
 +        image_kind = IMAGE_GENERATOR;
 +        image_seed = 32'd11;
 +        use_case_clock();
++        digests_on = 1'b1;
 +        start_up();
 +
 +        // read-back beside RX_RESET and the reserved bits

@@ -4,7 +4,7 @@ ECO_SIGNOFF_CORES ?= 4
 eco_dir := build/eco
 eco_src := $(eco_dir)/src
 
-.PHONY: eco-source eco-bench eco-mutants eco-coverage eco-force
+.PHONY: eco-source eco-bench eco-model eco-mutants eco-coverage eco-force
 
 eco-force:
 
@@ -12,7 +12,8 @@ eco-force:
 # The copy is redone when the digest of the sources, the patches or this file
 # changes, so make sees a new date on the key only when their content differs.
 eco_digest = { find rtl tb model tests -type f -print0 | LC_ALL=C sort -z | xargs -0 sha256sum; \
-    sha256sum design.json flow/eco.mk eco/rtl.patch $(wildcard eco/bench.patch); } | sha256sum
+    sha256sum design.json scripts/check_model_agreement.py flow/eco.mk eco/rtl.patch \
+    $(wildcard eco/bench.patch eco/model.patch); } | sha256sum
 
 $(eco_dir)/source.key: eco-force
 	@mkdir -p $(@D)
@@ -42,8 +43,11 @@ $(eco_dir)/design.json: $(eco_dir)/source.key
 	rm -rf $(eco_src) $@
 	mkdir -p $(eco_src)
 	cp -r rtl tb model tests design.json $(eco_src)/
+	mkdir -p $(eco_src)/scripts
+	cp scripts/check_model_agreement.py $(eco_src)/scripts/
 	patch -p1 --forward --no-backup-if-mismatch -d $(eco_src) < eco/rtl.patch
 	if [ -f eco/bench.patch ]; then patch -p1 --forward --no-backup-if-mismatch -d $(eco_src) < eco/bench.patch; fi
+	if [ -f eco/model.patch ]; then patch -p1 --forward --no-backup-if-mismatch -d $(eco_src) < eco/model.patch; fi
 	python3 -c "$$eco_design_script" $(eco_src) > $@.new
 	mv $@.new $@
 
@@ -52,6 +56,12 @@ eco-source: $(eco_dir)/design.json
 # sign-off function checks on the patched copy
 eco-bench: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(ECO_SIGNOFF_CORES) --out $(eco_dir)/signoff/bench
+
+# patched model's tests, then its agreement with the logs of the last eco-bench
+eco-model: eco-source
+	mkdir -p $(eco_dir)/model
+	cd $(eco_src)/model && MODEL_OUT=$(abspath $(eco_dir)/model) python3 -m unittest test_quetta_model test_check_agreement
+	python3 $(eco_src)/scripts/check_model_agreement.py $(eco_dir)/signoff/bench
 
 eco-mutants: eco-source
 	signoff run $(ECO_CONFIG) --only mutants -j $(ECO_SIGNOFF_CORES) --out $(eco_dir)/signoff/mutants
