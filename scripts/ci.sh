@@ -28,6 +28,7 @@ step() {
     step xcheck make xcheck
     step xcheck_bad make xcheck-bad
     step eco_bench make eco-bench
+    step eco_model make eco-model
 ) &
 (
     step flow make flow-ci FLOW_THREADS=6
@@ -41,7 +42,8 @@ wait
 passed=0
 failed=0
 failures=()
-for name in signoff_function model_agreement model xcheck xcheck_bad eco_bench flow flow_checks_bad scan_shift scan_shift_bad; do
+for name in signoff_function model_agreement model xcheck xcheck_bad eco_bench eco_model flow flow_checks_bad scan_shift \
+    scan_shift_bad; do
     if [ ! -f "build/ci/$name.status" ]; then
         status=1
         seconds=0

@@ -126,7 +126,8 @@ checks, the reference model and its agreement with the bench, the four-state res
 simulation, the flow through placement with its own checks and the
 sign-off's early check on the placed database, the scan shift
 simulation, and sign-off's lock, design and bench checks on the ECO's
-patched copy, then prints `N passed, N failed`. The sign-off function checks
+patched copy with the patched model's agreement with that bench, then prints
+`N passed, N failed`. The sign-off function checks
 run beside the flow.
 
 | Target | What it does |
@@ -144,8 +145,9 @@ run beside the flow.
 | `make flow-image-routed` | `runs/routed.png` from the final GDS |
 | `make signoff` | `signoff-quetta`, then `signoff-eco` |
 | `make signoff-quetta` | the whole sign-off run of the frozen chip and the own checks on it (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
-| `make eco-source` | the patched copy of the sources under `build/eco` (`eco/rtl.patch`, `eco/bench.patch`) |
+| `make eco-source` | the patched copy of the sources under `build/eco` (`eco/rtl.patch`, `eco/bench.patch`, `eco/model.patch`) |
 | `make eco-bench`, `eco-mutants`, `eco-coverage` | sign-off's function checks on the patched copy |
+| `make eco-model` | the patched model's tests and its agreement with the last `make eco-bench` |
 | `make eco-chip` | the DC-balancing ECO on the frozen chip's final database, to the sealed and filled GDS |
 | `make signoff-eco` | the whole sign-off run of the ECO chip (`signoff/quetta_eco.toml`) and the own checks on it |
 | `make handoff` | hand-off views of both chips under `build/handoff` |
