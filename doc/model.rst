@@ -600,3 +600,155 @@ that names that run, and fails on a missing, extra, repeated, different or
 unreadable line, on a run that the testbench lists but the folder lacks, and
 when no DIGEST line is found at all. ``make model-agree`` runs the testbench
 through ``signoff`` and then the comparison.
+
+DC balancing (ECO)
+------------------
+
+The ECO chip's model is this model with ``eco/model.patch`` applied, which
+``make eco-source`` does in the patched copy of the sources, together with
+the agreement script and two cases of the ECO testbench. Everything above
+stays true of the frozen model, its cases and its script.
+
+The patched model reads bit 1 of every CONTROL write as ``DC_BALANCE`` and
+returns it in CONTROL reads. Each load takes the bit and the polarity as they
+are in its command cycle, by the rules of the Quetta-BPS specification,
+section DC balancing (ECO). The polarity is true while the bit is clear and
+changes over at the slot 0 command of every red field that takes the bit
+set. A load that took the bit set has the two-cycle strobe, and an inverted
+load carries the complement of every word. An aborted load keeps what its
+command took, so an aborted slot 0 of a red field still begins a frame. The
+trace shows the inverted words and the second strobe cycle.
+
+Writes placed by a load command
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write placed before a pixel takes effect between two pixels, which is too
+coarse for a write next to a load command. A case can place a CONTROL write
+by a load command instead, with these keys in place of ``before``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Meaning
+   * - ``field``, ``slot``
+     - the load, with fields counted in completion order from 0
+   * - ``edge``
+     - the cycle of the frame's 24th ``spi_sclk`` rising edge, plus the pad
+       delay, counted from that load's command
+   * - ``address``, ``value``
+     - CONTROL and the written value, with ``RX_RESET`` clear
+
+A command more than 4 cycles after the edge takes the written value, one 3
+or 4 cycles after it takes either value, and an earlier one the old value.
+When a command falls in that window, the model keeps both orders and works
+every later load out for each. These writes are applied after the pixel
+stream, so they may change ``DC_BALANCE`` only, and a case must not place
+one inside a receiver reset.
+
+Load lines
+~~~~~~~~~~
+
+Every ECO testbench run that has a case prints one line per plane, taken
+from the pins:
+
+``LOAD field=<k> slot=<s> bank=<b> data=<true|inverted> strobe=<n>``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Meaning
+   * - ``field``
+     - completed field in completion order, as in the digest
+   * - ``data``
+     - ``true`` when all 1,920 words equal the plane's words, ``inverted``
+       when all equal their complements, ``mixed`` otherwise
+   * - ``strobe``
+     - consecutive ``panel_xfer`` cycles from the first strobe cycle, up to
+       three
+   * - ``aborted`` (in place of data and strobe)
+     - a load aborted by a field cut, whose words after the cut are free
+   * - ``lost`` (in place of data and strobe)
+     - a plane cut by rst_n, which only runs without a case have
+
+The patched model prints the same lines for the first order that it allows.
+The patched agreement script compares the LOAD lines of each run with every
+order that the model allows for that run's case, and passes when they equal
+one of them. It fails on a missing, extra, repeated, different or unreadable
+LOAD line, on a run that prints LOAD lines but has no case, and when no LOAD
+line is found at all, besides every digest failure above. A failure is
+reported against the order nearest to the testbench.
+
+``make eco-model`` runs the patched unit tests and then the patched script
+on the logs of the last ``make eco-bench``. Besides the frozen tests, the
+unit tests work through the polarity rules, the write window on either side
+and at a red slot 0, and an aborted red slot 0. They also give the script a
+flipped polarity, a missing LOAD line, a line that takes its polarity from
+one order and its strobe from the other, and an unreadable line, each of
+which must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Covers
+   * - dc_workload
+     - the workload case with CONTROL written 0x0002 before pixel 0
+     - frames beginning at the red fields 0 and 3, green and blue fields in
+       an inverted frame, the two-cycle strobe at 90 MHz
+   * - dc_balance
+     - seed 11, four red fields 75,852 cycles apart, slot 1 on bank 15 and
+       slot 8 stretched, the bit set and cleared by load commands in
+       mid-plane and mid-frame, and cleared once with the edge three cycles
+       before the slot 1 command of field 3
+     - the bit set in mid-frame and cleared at once to true, a plane of no
+       bank inverted to ones, a write in the window with two orders
+
+What stays with the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model has no rst_n, no host_clk that stops and no completion timing to
+the cycle, so the dc_resets run has no case and prints no LOAD line. Its
+rst_n pulses in a held strobe's second cycle and in the word 0 cycle that
+follows a held strobe, its receiver resets, and its field completions placed
+next to a held strobe are checked by the testbench alone. The registers and
+resets runs have no case, as on the frozen chip. Writes placed before a pixel
+land later in the testbench than in the model, so the cases change
+``DC_BALANCE`` that way only before pixel 0.
+
+Results
+~~~~~~~
+
+``make eco-bench`` passed 15 of 15 bench items, and ``make eco-model`` then
+passed its 62 unit tests and compared 240 digests and 233 loads of eight
+runs with ``AGREEMENT PASS``. The loads of each field, one letter a slot
+(``f`` bit clear, ``t`` true, ``i`` inverted, ``a`` aborted, ``-`` not
+loaded), were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Loads
+     - Loads of each field
+   * - dc_workload
+     - 48
+     - iiiiiiiiiiii iiiiiiiiiiii iiiiiiiiiiii tttttttttttt
+   * - dc_balance
+     - 48
+     - fffttttttttt iifffttttttt iiiiiiiiiftt iifffttttfff
+   * - display
+     - 29
+     - ffffffffffff ffffa------- ffffffffffff
+   * - orderings, still, rx_reset, framing
+     - 24 each
+     - ffffffffffff ffffffffffff
+   * - gradient
+     - 12
+     - ffffffffffff
+
+In dc_balance the model also allows ``iffffttttfff`` for field 3, and the
+chip took the old value at that command. The six runs with the bit clear
+show every load as on the frozen chip.
