@@ -1,6 +1,22 @@
 --- a/tb/quetta_tb.sv
 +++ b/tb/quetta_tb.sv
-@@ -150,9 +150,36 @@
+@@ -64,6 +64,7 @@
+ 
+     // clocks
+     longint cycle = 0;
++    realtime cycle_time = 0.0;
+     longint host_edges = 0;
+     int     host_edges_since_reset = 0;
+     bit     host_stopped = 1'b0;
+@@ -73,6 +74,7 @@
+         forever begin
+             core_clk = 1'b1;
+             cycle++;
++            cycle_time = $realtime;
+             #(core_period / 2.0);
+             core_clk = 1'b0;
+             #(core_period / 2.0);
+@@ -150,9 +152,36 @@
          bit     started;
          longint start_seen;
          bit     transferred;
@@ -37,7 +53,7 @@
      typedef struct {
          longint at;
          int     color;
-@@ -223,6 +250,7 @@
+@@ -223,6 +252,7 @@
  
      function automatic void reset_registers();
          rx_bit = 1'b0;
@@ -45,7 +61,7 @@
          next_color = 0;
          irq_enable = '0;
          commit_bits = '0;
-@@ -690,6 +718,7 @@
+@@ -690,6 +720,7 @@
              return;
          case (address)
              ADDR_CONTROL: begin
@@ -53,14 +69,16 @@
                  if (data[0] && !rx_bit) begin
                      rx_bit = 1'b1;
                      rx_set_time = $realtime;
-@@ -704,6 +733,14 @@
+@@ -704,6 +735,16 @@
                      rx_edges_late = -1;
                      capture_release_edges();
                  end
++                // the update falls 3 to 4 cycles after the 24th edge, so a command 4 cycles after the edge's cycle
++                // may take either value; an edge in the last 2 ns of its cycle may count as the next cycle's
 +                if (data[1] != balance_bit) begin
 +                    balance_change_t change;
-+                    change.early = now + 1;
-+                    change.late = now + 6;
++                    change.early = now + 4;
++                    change.late = now + 5 + longint'($realtime - cycle_time > core_period - 2.0);
 +                    change.value = data[1];
 +                    balance_changes.push_back(change);
 +                    balance_bit = data[1];
@@ -68,7 +86,7 @@
              end
              ADDR_NEXT_COLOR: begin
                  if (now - last_start_cycle < 60)
-@@ -800,7 +837,7 @@
+@@ -800,7 +841,7 @@
              ADDR_ID:
                  value = ID_VALUE;
              ADDR_CONTROL:
@@ -77,7 +95,7 @@
              ADDR_NEXT_COLOR: begin
                  value = 16'(next_color);
                  if (at - last_start_cycle < 80 || (at - rx_change_cycle < 20 && rx_bit))
-@@ -926,6 +963,8 @@
+@@ -926,6 +967,8 @@
                  aborts_seen++;
                  planes[i].abort_at = completion + 1;
                  remove_strobe(strobe);
@@ -86,7 +104,7 @@
              end
          end
          for (int i = stretch_due.size() - 1; i >= 0; i--)
-@@ -962,6 +1001,19 @@
+@@ -962,6 +1005,19 @@
              plane.started = 1'b0;
              plane.start_seen = -1;
              plane.transferred = 1'b0;
@@ -106,7 +124,7 @@
              planes.push_back(plane);
              strobe.at = command + LOAD_LEAD;
              strobe.color = color;
-@@ -974,6 +1026,7 @@
+@@ -974,6 +1030,7 @@
              end
          end
  
@@ -114,7 +132,7 @@
          display_half = ~display_half;
          last_completion = completion;
          first_strobes.push_back(start - FIRST_WORD + LOAD_LEAD);
-@@ -998,9 +1051,22 @@
+@@ -998,9 +1055,22 @@
  
      // rst_n clears the display at once
      function automatic void display_reset(longint kill_at);
@@ -138,7 +156,7 @@
          for (int i = strobes.size() - 1; i >= 0; i--)
              if (strobes[i].at >= kill_at)
                  strobes.delete(i);
-@@ -1049,14 +1115,23 @@
+@@ -1049,14 +1119,23 @@
                  end
              end else if (planes[i].started && !planes[i].transferred && panel_xfer && now > planes[i].start_seen) begin
                  planes[i].transferred = 1'b1;
@@ -165,7 +183,7 @@
              end
          end
      endfunction
-@@ -1103,6 +1178,115 @@
+@@ -1103,6 +1182,115 @@
          return '0;
      endfunction
  
@@ -281,7 +299,7 @@
      function automatic void judge(longint at);
          int slot = int'(at % 16);
          bit [31:0] want_data = '0;
-@@ -1114,25 +1298,60 @@
+@@ -1114,25 +1302,60 @@
          bit [2:0]  want_led;
  
          foreach (planes[i]) begin
@@ -345,7 +363,7 @@
          if (maybe_plane >= 0 && seen_data[slot] == (want_data | maybe_data) && seen_start[slot] == (want_start | maybe_start)
              && seen_xfer[slot] == want_xfer) begin
              int extra = int'(at - planes[maybe_plane].abort_at);
-@@ -1163,16 +1382,17 @@
+@@ -1163,16 +1386,17 @@
                  failures++;
          end
  
@@ -366,7 +384,7 @@
                  planes.delete(i);
              end
          end
-@@ -1191,11 +1411,11 @@
+@@ -1191,11 +1415,11 @@
              longint index = at - planes[i].command - FIRST_WORD;
              if (index >= -FIRST_WORD && index <= PLANE_WORDS)
                  if (planes[i].abort_at >= 0)
@@ -384,17 +402,18 @@
      endfunction
 --- a/tb/quetta_tb_runs.svh
 +++ b/tb/quetta_tb_runs.svh
-@@ -2,6 +2,9 @@
+@@ -2,6 +2,10 @@
      function automatic real run_limit_ms(string name);
          case (name)
              "workload": return 12.0;
 +            "dc_workload": return 12.0;
 +            "dc_balance": return 16.0;
 +            "dc_resets": return 20.0;
++            "dc_frames": return 32.0;
              "still": return 14.0;
              "display": return 20.0;
              "resets": return 16.0;
-@@ -11,7 +14,10 @@
+@@ -11,7 +15,11 @@
  
      task automatic run_test(string name);
          case (name)
@@ -403,10 +422,11 @@
 +            "dc_workload": run_workload(1'b1);
 +            "dc_balance": run_balance();
 +            "dc_resets": run_balance_resets();
++            "dc_frames": run_frames();
              "orderings": run_orderings();
              "still": run_still();
              "gradient": run_gradient();
-@@ -163,7 +169,7 @@
+@@ -163,7 +171,7 @@
      endfunction
  
      // sustained workload, fields back to back
@@ -415,7 +435,7 @@
          slot_entry_t entries [SLOTS];
          slot_entry_t last [SLOTS];
          image_kind = IMAGE_GENERATOR;
-@@ -196,8 +202,24 @@
+@@ -196,8 +204,24 @@
          add_probe(124880, PROBE_CHECK, ADDR_COMMIT, 16'h0000);
          add_probe(186320, PROBE_CHECK, ADDR_COMMIT, 16'h0000);
          add_probe(186320, PROBE_CHECK, ADDR_STATUS, 16'h0000);
@@ -440,7 +460,7 @@
          expect_field_count(4, "workload");
          expect_colors("RGBR", "workload");
          expect_cuts(0, "workload");
-@@ -850,3 +872,259 @@
+@@ -850,3 +874,391 @@
              reg_write(ADDR_ERROR, 16'h007F);
          end
      endtask
@@ -591,12 +611,15 @@
 +
 +    // a whole field that completes a given number of cycles after the strobe of a shown field's slot 7
 +    task automatic send_field_completing(int field, int shown, longint offset);
-+        longint completion;
-+        longint start;
 +        while (fields_shown <= shown)
 +            wait_cycles(16);
-+        completion = plane_command(shown, 7) + LOAD_LEAD + offset;
-+        completion_targets[shown + 1] = completion;
++        send_field_at(field, shown + 1, plane_command(shown, 7) + LOAD_LEAD + offset);
++    endtask
++
++    // a whole field, shown as a given field, that completes in a given cycle
++    task automatic send_field_at(int field, int shown, longint completion);
++        longint start;
++        completion_targets[shown] = completion;
 +
 +        // host_clk is restarted 5 ns after a core_clk edge, so that the completion follows that edge by a fixed count
 +        start = completion - COMPLETION_LEAD;
@@ -700,6 +723,135 @@
 +        expect_error_register(7'h00, "dc_resets");
 +        reg_check(ADDR_CONTROL);
 +    endtask
++
++    // a write of DC_BALANCE whose 24th spi_sclk rising edge comes a given number of cycles before a load command
++    task automatic write_balance_before(longint command, int lead, bit value);
++        write_in_cycle(command - lead, ADDR_CONTROL, {14'd0, value, 1'b0});
++    endtask
++
++    task automatic write_near_plane(int field, int slot, int lead, bit value);
++        longint command = plane_command(field, slot);
++        while (command < 0) begin
++            wait_cycles(16);
++            command = plane_command(field, slot);
++        end
++        write_balance_before(command, lead, value);
++    endtask
++
++    // marks with a choice per plane: A for i or f, B for f or t
++    function automatic bit marks_fit(string seen, string pattern);
++        if (seen.len() != pattern.len())
++            return 1'b0;
++        for (int s = 0; s < pattern.len(); s++)
++            case (pattern[s])
++                "A": if (seen[s] != "i" && seen[s] != "f") return 1'b0;
++                "B": if (seen[s] != "f" && seen[s] != "t") return 1'b0;
++                default: if (seen[s] != pattern[s]) return 1'b0;
++            endcase
++        return 1'b1;
++    endfunction
++
++    task automatic expect_pattern(int field, string pattern, string label);
++        if (field >= plane_marks.size())
++            fail($sformatf("%s: field %0d was never shown", label, field));
++        else if (!marks_fit(plane_marks[field], pattern))
++            fail($sformatf("%s: planes of field %0d went out as %s, expected %s", label, field, plane_marks[field],
++                           pattern));
++    endtask
++
++    // DC_BALANCE written 2 to 6 cycles before load commands, slot 0 of red fields included, then green fields
++    // alone, an abandoned red field, and rst_n in an inverted plane
++    task automatic run_frames();
++        slot_entry_t entries [SLOTS];
++        longint completion;
++        image_kind = IMAGE_GENERATOR;
++        image_seed = 32'd13;
++        use_case_clock();
++        start_up();
++        balance_table(entries);
++        for (int c = 0; c < 3; c++)
++            commit_table(c, entries);
++        send_pixels(0, 0, FIELD_PIXELS, 1'b1);
++
++        // a write 5 or more cycles ahead of a load command applies to that plane, one 4 cycles ahead to either
++        // plane, one 3 or fewer to the next
++        for (int f = 1; f < 4; f++) begin
++            reg_write(ADDR_NEXT_COLOR, 16'h0000);
++            completion = cycle + COMPLETION_LEAD + 400;
++            fork
++                send_field_at(f, f, completion);
++                case (f)
++                    1: begin
++                        write_near_plane(0, 1, 2, 1'b1);
++                        write_near_plane(0, 3, 2, 1'b0);
++                        write_near_plane(0, 5, 3, 1'b1);
++                        write_near_plane(0, 7, 3, 1'b0);
++
++                        // set while the stretched slot 8 is in flight and after slot 9's command
++                        write_near_plane(0, 9, 6, 1'b1);
++                        write_near_plane(0, 11, 6, 1'b0);
++                        write_balance_before(completion + 2, 5, 1'b1);
++                    end
++                    2: begin
++                        write_near_plane(1, 2, 4, 1'b0);
++                        write_near_plane(1, 4, 4, 1'b1);
++                        write_near_plane(1, 6, 5, 1'b0);
++                        write_near_plane(1, 8, 5, 1'b1);
++                        write_balance_before(completion + 2, 4, 1'b0);
++                    end
++                    3: begin
++                        write_near_plane(2, 2, 3, 1'b1);
++                        write_near_plane(2, 4, 6, 1'b0);
++                        write_balance_before(completion + 2, 4, 1'b1);
++                    end
++                endcase
++            join
++        end
++
++        // cleared and set again in mid-frame, so that the green fields start out true; red follows green
++        // and an abandoned red field is followed by green
++        for (int f = 4; f < 9; f++) begin
++            if (f < 8)
++                reg_write(ADDR_NEXT_COLOR, f < 6 ? 16'h0001 : 16'h0000);
++            fork
++                send_pixels(f, 0, f == 7 ? 20000 : FIELD_PIXELS, 1'b1);
++                if (f == 4) begin
++                    wait_plane(3, 5, LOAD_LEAD + 40);
++                    reg_write(ADDR_CONTROL, 16'h0000);
++                    wait_plane(3, 9, LOAD_LEAD + 40);
++                    reg_write(ADDR_CONTROL, 16'h0002);
++                end
++            join
++        end
++        expect_error_register(7'h14, "dc_frames");
++
++        // rst_n in mid-plane of an inverted frame, then the bit set in the first SPI frame allowed after it,
++        // so that the next red field begins an inverted frame
++        wait_plane(7, 4, 300);
++        #(3.0);
++        pulse_reset(2.0 * core_period);
++        #(3.0 * core_period - 25.0 * spi_scale() + 0.5);
++        reg_write(ADDR_CONTROL, 16'h0002);
++        reg_check(ADDR_CONTROL);
++        commit_table(0, entries);
++        send_pixels(9, 0, FIELD_PIXELS, 1'b1);
++        wait_display_done();
++        expect_completions();
++        expect_field_count(9, "dc_frames");
++        expect_colors("RRRRGGRGR", "dc_frames");
++        report_marks();
++        expect_pattern(0, "ffttffttfttf", "dc_frames");
++        expect_pattern(1, "iiAfBtfftttt", "dc_frames");
++        expect_pattern(2, "Afftffffffff", "dc_frames");
++        expect_marks(3, "iiiiiifffftt", "dc_frames", "ftttttfffftt");
++        expect_marks(4, "tttttttttttt", "dc_frames");
++        expect_marks(5, "tttttttttttt", "dc_frames");
++        expect_marks(6, "iiiiiiiiiiii", "dc_frames");
++        expect_marks(7, "iiiii-------", "dc_frames");
++        expect_marks(8, "iiiiiiiiiiii", "dc_frames");
++        expect_error_register(7'h10, "dc_frames");
++        reg_check(ADDR_CONTROL);
++    endtask
 --- a/design.json
 +++ b/design.json
 @@ -36,7 +36,7 @@
@@ -711,14 +863,15 @@
        "+test=registers",
        "+test=resets",
        "+test=framing",
-@@ -44,7 +44,9 @@
+@@ -44,7 +44,10 @@
        "+test=rx_reset",
        "+test=orderings",
        "+test=still",
 -      "+test=gradient"
 +      "+test=gradient",
 +      "+test=dc_balance",
-+      "+test=dc_resets"
++      "+test=dc_resets",
++      "+test=dc_frames"
      ]
    },
    "spec": "doc/spec.rst",
