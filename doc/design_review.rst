@@ -163,9 +163,15 @@ design (the ECO bench).
        that never shows red is not balanced, as a limitation of the ECO
        chip, and that software which uses DC balancing must let red fields
        be displayed (``STATUS.DISPLAYED_COLOR``). No status bit is added.
-     - ``+test=dc_balance_colors`` (ECO bench): red, green, blue, red only,
-       green only and a dropped red field, the polarity of every plane
-       checked.
+     - ``+test=dc_workload`` (ECO bench): red, green, blue and red, the
+       first frame inverted and the next true. ``+test=dc_balance`` (ECO
+       bench): red fields only, alternating. ``+test=dc_frames`` (ECO
+       bench): green fields alone go out true with the two-cycle strobe, the
+       red field after them begins an inverted frame, and the green field
+       after an abandoned red field stays inverted. ``+test=dc_resets`` (ECO
+       bench): the red field after a receiver reset begins a frame. The
+       polarity and strobe of every plane are checked at the pins. Blue
+       after an abandoned red field is not run.
    * - E2
      - serious
      - The integration notes resynchronize the host by setting
@@ -177,11 +183,15 @@ design (the ECO bench).
        Integration notes change: on the ECO chip the receiver reset is
        entered with 0x0003 and left with 0x0002 (bit 1 as read from
        CONTROL).
-     - ``+test=dc_balance_resets`` (ECO bench): receiver reset entered with
-       0x0003 and with 0x0001, rst_n at its minimum length during an
-       inverted plane and during a strobe's second cycle, and a CONTROL
-       write in the first allowed SPI frame after each reset, with the bit
-       read back and every plane's polarity and strobe checked.
+     - ``+test=dc_resets`` (ECO bench): receiver reset entered with 0x0003
+       in mid-plane of an inverted frame (bit kept and read back) and with
+       0x0001 (bit cleared), rst_n at its minimum length in the second cycle
+       of an inverted plane's held strobe and in the word 0 cycle after a
+       held strobe, each followed by a read in the first allowed SPI frame.
+       ``+test=dc_frames`` (ECO bench): rst_n at its minimum length in
+       mid-plane of an inverted plane, a CONTROL write of 0x0002 in the
+       first allowed SPI frame, and the next red field inverted. Every
+       plane's polarity and strobe are checked.
    * - E3
      - minor
      - The frozen interface lets software write any value to reserved bits,
@@ -195,9 +205,15 @@ design (the ECO bench).
        drops the claim, requires bit 1 written as zero unless DC balancing
        is wanted, and notes that the frozen register test reads back
        differently on the ECO chip.
-     - ``+test=registers`` (ECO bench) and ``+test=dc_balance_off``
-       (ECO bench), the second with the panel trace equal to the frozen
-       design's for the same stimulus.
+     - ``+test=registers`` (ECO bench): 0xFFFE and both values of every bit
+       written to CONTROL, bit 1 expected to read back. ``+test=dc_balance``
+       (ECO bench): bit 1 read back beside ``RX_RESET`` and the reserved
+       bits. The frozen runs (``display``, ``framing``, ``resets``,
+       ``rx_reset``, ``orderings``, ``still`` and ``gradient``) run on the
+       ECO chip with the bit clear and are checked cycle by cycle against
+       the frozen rules. No run compares the ECO chip's panel trace with the
+       frozen design's directly, and the bit-clear workload runs only on the
+       frozen bench.
    * - E4
      - minor
      - ``ID`` reads 0x5142 on both chips, so software can tell the ECO chip
@@ -210,8 +226,11 @@ design (the ECO bench).
        states the probe. ``DC_BALANCE`` written while no plane is being
        loaded, for example after rst_n, reads back 0 on the frozen chip and
        1 on the ECO chip.
-     - ``+test=registers`` (ECO bench): the probe made as the specification
-       states, with the panel trace checked.
+     - ``+test=dc_balance`` and ``+test=dc_workload`` (ECO bench): the bit
+       written as 1 after rst_n and before the first completion, read back
+       as 1, with every panel cycle checked. ``+test=registers`` on the
+       frozen bench reads bit 1 as 0. A probe made while planes go out is
+       the mid-plane set of ``+test=dc_balance``.
    * - E5
      - minor
      - The requirement's "transfer strobe held one extra cycle" can be read
@@ -231,9 +250,12 @@ design (the ECO bench).
        every frame. The panel takes the plane on the falling edge after the
        second strobe cycle, and no port or register shows the polarity. No
        STATUS bit is added.
-     - ``+test=dc_balance_frames`` (ECO bench): strobe length and polarity
-       of every plane in set, cleared and toggled runs, including a
-       bank-less plane in an inverted frame (all ones on all 32 bits).
+     - ``+test=dc_balance`` (ECO bench): the bit set, cleared and set again
+       in mid-plane and mid-frame, the strobe length and polarity of every
+       plane checked, and slot 1 (no bank) all ones on all 32 bits in each
+       inverted frame. ``+test=dc_workload`` (ECO bench): the two-cycle
+       strobe on every plane of true and inverted frames. The panel's own
+       sampling edge is not observable at the pins.
    * - E6
      - minor
      - A ``NEXT_COLOR`` write in the cycle of a field start lets the field
@@ -245,8 +267,11 @@ design (the ECO bench).
        the polarity follows the color that the field took, which the
        testbench reads from the polarity of its slot 0 or from led_en.
        The interface specification now has this row.
-     - ``+test=dc_balance_colors`` (ECO bench): ``NEXT_COLOR`` writes swept
-       over a field start with the bit set.
+     - Not covered. The testbench does not resolve a ``NEXT_COLOR`` write
+       within 60 cycles of a field start, on either chip, and fails such a
+       run as a bench fault. ``+test=dc_frames`` (ECO bench) checks only
+       that the polarity follows the color written well ahead of the field
+       start.
    * - E7
      - minor
      - The interface specification says "within four core cycles of a load
@@ -262,9 +287,14 @@ design (the ECO bench).
        the update 3 to 4 core cycles after the 24th spi_sclk rising edge at
        the pins, plus the pad delay, and apply a write whose update falls
        in the load command's cycle or later to the next plane.
-     - ``+test=dc_balance_window`` (ECO bench): set and clear writes swept
-       one core cycle at a time over load commands, slot 0 of a red field
-       included.
+     - ``+test=dc_frames`` (ECO bench): set and clear writes whose 24th
+       spi_sclk rising edge falls in mid-cycle 2, 3, 4, 5 and 6 cycles
+       before a load command, and set (5 and 4 cycles) and clear (4 cycles)
+       before slot 0 of a red field. ``+test=dc_balance`` (ECO bench): a
+       clear 3 cycles before a command. The testbench accepts either value
+       only at 4 cycles (or 5 when the edge falls in the last 2 ns of its
+       cycle), as the specification states. Edges elsewhere in the cycle and
+       pad delays are not swept.
    * - E8
      - minor
      - The specification keeps a strobe's second cycle "when a field cut
@@ -283,9 +313,12 @@ design (the ECO bench).
        state that when a field cut aborts a load in the cycle of the first
        strobe cycle of the plane before, that strobe's second cycle is
        still driven.
-     - ``+test=dc_balance_cut`` (ECO bench): a table with stretched slots,
-       the field's last pixel swept over the cycles around a held strobe,
-       and branch coverage of the held-strobe term.
+     - ``+test=dc_resets`` (ECO bench): a table with a stretched slot 7 and
+       completions 2 cycles before, 1 cycle before and in the first cycle of
+       its held strobe. The strobe keeps both cycles where the next load is
+       aborted. Later cycles are not run. Branch coverage of the held-strobe
+       term comes from the ECO coverage run, which is not part of the ECO
+       bench.
    * - E9
      - minor
      - With a stretched slot the next load command comes three cycles
@@ -296,9 +329,11 @@ design (the ECO bench).
        commands. No frozen test changes the bit there.
      - None in the specification, which already gives each plane in flight
        its own bit and polarity. The testbench must cover it.
-     - ``+test=dc_balance_overlap`` (ECO bench): slots of 1,922 cycles, the
-       bit set and cleared between two commands, each plane's strobe length
-       and polarity checked.
+     - ``+test=dc_balance`` (ECO bench): the bit cleared twice while the
+       stretched slot 8 (1,922 cycles) is in flight, before slot 9's
+       command. ``+test=dc_frames`` (ECO bench): the bit set 6 cycles before
+       slot 9's command, while slot 8 is in flight. In both, each plane's
+       strobe length and polarity are checked.
    * - E10
      - minor
      - The locked goal ``bench_load_cycles`` comes from the frozen bench,
@@ -311,8 +346,10 @@ design (the ECO bench).
        specification measures the ECO chip's figures on the workload run
        with the bit set, to the last strobe cycle, and keeps the frozen
        figures from the bit-clear workload.
-     - ``+test=workload`` (ECO bench, bit set); the goals of the ECO
-       sign-off configuration.
+     - ``+test=dc_workload`` (ECO bench, bit set before the first
+       completion): every load measured to its last strobe cycle must be
+       1,926 cycles, and the run gives ``bench_load_cycles`` against the
+       1,940 goal of the ECO sign-off configuration.
    * - E11
      - minor
      - The model agreement script compares only the digests of the SRAM

@@ -713,9 +713,12 @@ The model has no rst_n, no host_clk that stops and no completion timing to
 the cycle, so the dc_resets run has no case and prints no LOAD line. Its
 rst_n pulses in a held strobe's second cycle and in the word 0 cycle that
 follows a held strobe, its receiver resets, and its field completions placed
-next to a held strobe are checked by the testbench alone. The registers and
-resets runs have no case, as on the frozen chip. Writes placed before a pixel
-land later in the testbench than in the model, so the cases change
+next to a held strobe are checked by the testbench alone. The dc_frames run
+has no case either, because its writes are timed from field completions
+placed to the cycle and it pulses rst_n in an inverted plane. Its write
+window sweep, green fields alone and abandoned red field are checked by the
+testbench alone as well. The registers and resets runs have no case, as on
+the frozen chip. Writes placed before a pixel land later in the testbench than in the model, so the cases change
 ``DC_BALANCE`` that way only before pixel 0.
 
 Results
