@@ -149,6 +149,13 @@ runs/pad_list_eco.csv: $(HANDOFF_ECO_DIR)/$(handoff_top)_pads.csv
 
 pad-list: runs/pad_list.csv runs/pad_list_eco.csv
 
+# worst port slack per mode and corner, and IR drop, of both hand-offs
+HANDOFF_SUMMARY_RUN ?= $(HANDOFF_RUN)
+
+runs/handoff_summary.csv: $(HANDOFF_DIR)/SHA256SUMS $(HANDOFF_ECO_DIR)/SHA256SUMS flow/handoff_summary.py
+	python3 flow/handoff_summary.py "$(HANDOFF_SUMMARY_RUN)" quetta $(HANDOFF_DIR) quetta_eco $(HANDOFF_ECO_DIR) > $@.new
+	mv $@.new $@
+
 # the pad list generator on a missing database, a wrong pad count and two
 # pads in one place; a sign-off report without its section, and one missing
 handoff-bad: $(HANDOFF_ODB)
@@ -176,4 +183,16 @@ handoff-bad: $(HANDOFF_ODB)
 	    HANDOFF_ODB=none HANDOFF_GDS=none HANDOFF_RUN=none > $(HANDOFF_BAD_DIR)/missing_report.log 2>&1
 	grep "HANDOFF FAIL: no $(HANDOFF_BAD_DIR)/signoff/ir/VSS.log, which make signoff writes" \
 	    $(HANDOFF_BAD_DIR)/missing_report.log
-	@echo "flow/pad_list.tcl and the report copies failed on the bad inputs, as they must"
+	rm -rf $(HANDOFF_BAD_DIR)/summary
+	mkdir -p $(HANDOFF_BAD_DIR)/summary/timing/func/slow
+	printf '# bad\nport\tdirection\tsetup_slack\thold_slack\nhost_valid\tinput\tfast\t0.1\n' \
+	    > $(HANDOFF_BAD_DIR)/bad_ports.tsv
+	cp $(HANDOFF_BAD_DIR)/bad_ports.tsv $(HANDOFF_BAD_DIR)/summary/timing/func/slow/ports.tsv
+	! python3 flow/handoff_summary.py bad quetta $(HANDOFF_BAD_DIR)/summary > $(HANDOFF_BAD_DIR)/summary.log 2>&1
+	grep 'HANDOFF SUMMARY FAIL: .*summary: no SHA256SUMS' $(HANDOFF_BAD_DIR)/summary.log
+	touch $(HANDOFF_BAD_DIR)/summary/SHA256SUMS
+	for mode in func shift; do for corner in slow typ fast; do mkdir -p $(HANDOFF_BAD_DIR)/summary/timing/$$mode/$$corner; \
+	    cp $(HANDOFF_BAD_DIR)/bad_ports.tsv $(HANDOFF_BAD_DIR)/summary/timing/$$mode/$$corner/ports.tsv; done; done
+	! python3 flow/handoff_summary.py bad quetta $(HANDOFF_BAD_DIR)/summary > $(HANDOFF_BAD_DIR)/summary.log 2>&1
+	grep "HANDOFF SUMMARY FAIL: .*ports.tsv: unreadable setup slack 'fast' of host_valid" $(HANDOFF_BAD_DIR)/summary.log
+	@echo "flow/pad_list.tcl, the report copies and the summary failed on the bad inputs, as they must"
