@@ -724,9 +724,9 @@ the frozen chip. Writes placed before a pixel land later in the testbench than i
 Results
 ~~~~~~~
 
-``make eco-bench`` passed 15 of 15 bench items, and ``make eco-model`` then
+``make eco-bench`` passed 16 of 16 bench items, and ``make eco-model`` then
 passed its 62 unit tests and compared 240 digests and 233 loads of eight
-runs with ``AGREEMENT PASS``. The loads of each field, one letter a slot
+runs with ``AGREEMENT PASS`` (CI on a clean clone of 4c1a414). The loads of each field, one letter a slot
 (``f`` bit clear, ``t`` true, ``i`` inverted, ``a`` aborted, ``-`` not
 loaded), were:
 
