@@ -17,8 +17,8 @@ eco_digest = { find rtl tb model tests -type f -print0 | LC_ALL=C sort -z | xarg
 
 $(eco_dir)/source.key: eco-force
 	@mkdir -p $(@D)
-	@$(eco_digest) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco-source: inputs changed"; fi
+	@$(eco_digest) > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "eco-source: inputs changed"; fi
 
 # design.json of the copy, with every path into the copied trees moved under it
 define eco_design_script

@@ -18,11 +18,13 @@ flow_var = $(shell $(orfs) print-$(1) | sed -n 's/^$(1): //p')
     check-duty-cycle-bad check-clock-lead check-clock-lead-bad flow-faults flow-force signoff signoff-quetta
 
 # a key file is rewritten only when its digest changes, so make sees a new
-# date on it exactly when the stage's inputs differ
+# date on it exactly when the stage's inputs differ. The digest goes to a file
+# named by the shell's process id, since CI's parallel steps refresh the same
+# keys at once.
 define refresh_key
 	@mkdir -p $(@D)
-	@$(FLOW_PYTHON) flow/stage_key.py $(1) $(flow_config) $(2) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1): inputs changed"; fi
+	@$(FLOW_PYTHON) flow/stage_key.py $(1) $(flow_config) $(2) > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "$(1): inputs changed"; fi
 endef
 
 flow-force:
