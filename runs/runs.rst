@@ -18,6 +18,42 @@ with placement parasitics and ideal clocks unless the stage says otherwise.
      - DRC
      - Cell area (um2)
      - Utilization
+   * - :doc:`release` (frozen chip of the build folder, release run, e995daf)
+     - whole sign-off run with ``--release``: SIGNOFF PASS, 30 checks; every own check passes
+     - +0.385 func, +8.970 shift (slow)
+     - 0 (no failing endpoint)
+     - +0.142 (fast, both modes)
+     - 0
+     - 0 DRC markers; LVS clean
+     - 972,613
+     - 53.07% final (52.10% placed)
+   * - :doc:`release` (frozen chip from an empty build folder, 877f2bd)
+     - make signoff-quetta with ``--release`` from an empty build folder: SIGNOFF PASS, 29 checks; own clock lead check fails (bank 10, 0.773 ns)
+     - +0.391 func, +8.964 shift (slow)
+     - 0 (no failing endpoint)
+     - +0.149 (fast, both modes)
+     - 0
+     - 0 router violations, 0 DRC markers; LVS clean
+     - 972,293
+     - 52.10% placed; 53.07% final
+   * - :doc:`release` (ECO chip, release run, c8bdf22)
+     - whole sign-off run with ``--release``: SIGNOFF PASS, 31 checks, record included
+     - +0.384 func, +8.970 shift (slow)
+     - 0 (no failing endpoint)
+     - +0.074 (fast, both modes)
+     - 0
+     - 0 DRC markers; LVS clean
+     - 973,964
+     - 53.08% final (52.10% placed)
+   * - :doc:`release` (ECO chip, recorded run, 877f2bd)
+     - whole sign-off run with ``--record``: SIGNOFF PASS, 30 checks
+     - +0.384 func, +8.970 shift (slow)
+     - 0 (no failing endpoint)
+     - +0.074 (fast, both modes)
+     - 0
+     - 0 DRC markers; LVS clean
+     - 973,964
+     - 53.08% final (52.10% placed)
    * - :doc:`eco` (ECO chip, flow of 710db16)
      - whole sign-off run of the DC-balancing ECO chip: 30 checks pass, record fails (run without --record)
      - +0.384 (slow)

@@ -19,40 +19,44 @@ registers and panel unit above the 53-pad south row.
 
 ## Status
 
-Not signed off as a design yet: the frozen chip has SIGNOFF PASS, but one
-own check failed in the same run and the ECO chip's run is listed below.
+Release 1.0 is declared on the design files of commit e995daf: the frozen
+chip and the DC-balancing ECO chip of the build folder (flow of 710db16), both SIGNOFF PASS with
+`signoff run --release`, with every own check passing on both. One item stays
+open in `signoff/pending`: the frozen chip rebuilt from an empty build folder
+also passed sign-off with `--release`, but its bank 10 SRAM clock lead read
+0.773 ns against 0.8 to 1.2 ns in the own check (`runs/release.rst`).
 
-Frozen chip: SIGNOFF PASS. The whole sign-off run of `make signoff-quetta`
-on the chip of the flow of commit 710db16 passed every check, both modes and
-all three corners (record: `runs/closure.rst`, figures: `runs/signoff.csv`).
-In the same make, four of the five own checks passed; the floorplan check
-failed on the utilization of the final database (53.07% against 52% +/- 1.0),
-which stands in `signoff/pending`. Synthesis to placement came from the build
-folder, with unchanged content keys. A clean clone built from an empty build
-folder reproduced the placed, tree and routed databases bit for bit, but the
-whole make has not yet been run from empty in one go.
+Frozen chip: SIGNOFF PASS with `--release` (`make signoff-quetta
+SIGNOFF_ARGS=--release` at e995daf, on the chip of the flow of 710db16 in the
+build folder). Its recorded whole run is in `runs/closure.rst`. Every own
+check passed in the same make.
 
-ECO chip (DC balancing): specified, reviewed, patched, benched and built on
-the frozen chip's final database (`eco/`, `flow/eco_patch.tcl`). Its whole
-sign-off run (`make signoff-eco`, flow of 710db16) passed 30 checks and failed
-only `record`, since it was run without `--record`: 66 cells added, 0 removed,
-moved or resized, 0.136% against the 2% limit, setup WNS +0.384 ns, hold WNS
-+0.074 ns, 0 DRC markers, LVS clean. Its own checks passed except the
-floorplan utilization (53.08%). Both misses stand in `signoff/pending`
-(`runs/eco.rst`, picture `runs/routed_eco.png`).
+ECO chip (DC balancing, `eco/`, `flow/eco_patch.tcl`): SIGNOFF PASS with
+`--release` (`make signoff-eco SIGNOFF_ARGS=--release` at c8bdf22, on the ECO
+chip built on the frozen chip's final database of the flow of 710db16), after
+a recorded run at 877f2bd. 66 cells were added and none removed, moved or
+resized, 0.136% of the frozen standard cells against the 2% limit. Every own
+check passed in the same make. Records: `runs/eco.rst`, `runs/release.rst`.
 
-Figures in this README come from the whole runs of the flow of commit
-710db16 (frozen: `make signoff-quetta`; ECO: `make signoff-eco`) unless a row
-names another run. Later commits change documents, records and the pending
-list only.
+Hand-off: `make handoff` built both chips' folders. The pad lists
+(`runs/pad_list.csv`, `runs/pad_list_eco.csv`) and the worst port slack and
+IR drop of both (`runs/handoff_summary.csv`) are committed.
 
-Release 1.0 is not declared: `signoff run --release` has not been run.
+Figures in this README come from the release runs named in the target
+table. The chips are those of the flow of 710db16: later commits change the
+floorplan check's stage rule, the hand-off scripts, the ECO's bench and model
+patches, the key refresh, documents and records, none of which reaches the
+chips. A rebuild from an empty build folder is not bit-identical from global
+placement on: the rebuilt frozen chip differs in 67 and 44 cells (mostly hold
+delay cells and antenna diodes) and misses the clock lead on bank 10.
 
 RTL freeze: the RTL is frozen at commit a8eb8bd. After the freeze an RTL
-change needs a reason from a report, a review or a failing test. Core
-utilization at freeze, by `scripts/check_floorplan.tcl` on the placed chip
-((standard cells without fill, decap and taps, plus macros) over the core), is
-52.10%, on a core of 4,188.0 x 3,092.04 um (818 rows). The die is
+change needs a reason from a report, a review or a failing test. The
+specification sets the core utilization at RTL freeze. `scripts/check_floorplan.tcl`
+judges it on the placed chip ((standard cells without fill, decap and taps,
+plus macros) over the core): 52.10%, on a core of 4,188.0 x 3,092.04 um (818
+rows). On the final databases it prints 53.07% (frozen) and 53.08% (ECO),
+with the clock tree, repair buffers and antenna diodes. The die is
 4,889 x 3,800 um, 18,578,200 um2 (18.58 mm2).
 
 | Item | State |
@@ -64,10 +68,11 @@ utilization at freeze, by `scripts/check_floorplan.tcl` on the placed chip
 | timing, both modes, every corner | closed: no negative slack |
 | GDS with seal ring and fill, DRC, LVS | closed: no marker, no mismatch |
 | electrical limits, clock-pin slew | closed |
-| floorplan check on the final database | open: utilization 53.07% (frozen), 53.08% (ECO) |
-| DC-balancing ECO: specification, review, patches, bench, ECO stage | closed; 30 of 31 sign-off checks pass |
-| DC-balancing ECO: recorded run, hand-off views, release 1.0 | open |
-| hand-off views (`make handoff`) | frozen chip built (pad list committed); ECO chip not built |
+| DC-balancing ECO: specification, review, patches, bench, model, ECO stage | closed; review row E6 not covered by the bench |
+| DC-balancing ECO: recorded and release runs | closed |
+| hand-off views (`make handoff`), both chips | closed |
+| frozen chip's whole make from an empty build folder | open: sign-off passed with `--release`, the own clock lead check failed (bank 10, 0.773 ns) |
+| the kit's extra DRC rules | not run (sign-off leaves them out above 10,000 cells) |
 
 Size: the requirements estimate about 29,000 standard cells. The locked
 `cells` limit of 58,000 is a bar against a synthesis that runs away, set at
@@ -80,35 +85,37 @@ and 6 is inside the accepted range.
 
 ## Targets and results
 
-Frozen chip: the whole run of `make signoff-quetta` on the flow of 710db16,
-unless the row says otherwise.
+The frozen column comes from the release run of `make signoff-quetta` at
+e995daf, unless the row says otherwise. The ECO column comes from the release run of
+`make signoff-eco` at c8bdf22.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| plane out | 1,920 cycles | 1,920 | bench, workload run |
-| first word after load command | 8 cycles | 5 | bench, workload run |
-| last word and strobe | 1,940 cycles | 1,925 | bench, workload run |
-| synthesized cells (estimate 29,000; bar 58,000) | 58,000 | 31,695 (`synth_cells`) | whole run |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | whole run |
-| coverage, lines and branches | 90% | 100%, 100% | whole run |
-| core utilization at freeze | 52% | 52.10% placed; 53.07% final | check_floorplan.tcl at 422e0f1; whole run |
-| die | 18,549,000 to 18,606,000 um2 | 4,889 x 3,800 um, 18,578,200 um2 | whole run |
-| setup WNS, func, slow / typ / fast | 0 ns | +0.385 / +1.777 / +1.966 ns, TNS 0 | whole run |
-| hold WNS, func, slow / typ / fast | 0 ns | +0.293 / +0.190 / +0.142 ns, TNS 0 | whole run |
-| setup WNS, shift, slow / typ / fast | 0 ns | +8.970 / +9.838 / +10.313 ns, TNS 0 | whole run |
-| hold WNS, shift, slow / typ / fast | 0 ns | +0.152 / +0.190 / +0.142 ns, TNS 0 | whole run |
-| clock-pin slew, typ | 150 ps | 94.4 ps | whole run |
-| slew, capacitance, fanout | Liberty and SDC | no pin over, listed pad pins aside | whole run |
-| SRAM clock lead, slow | 0.8 to 1.2 ns | 0.908 to 1.055 ns, all 12 banks | make signoff-quetta, own check on sign-off's slow parasitics |
-| panel bus at 45% and 55% duty | 0 ns | +0.799 setup (slow, 45%), +2.206 hold (slow, 55%) | make signoff-quetta, own check on the flow's extraction |
-| static IR drop | 3% | 0.75% (8.96 mV) | whole run |
-| power on the workload | | 57.8 mW (workload of 9.57 ms) | whole run |
-| DRC | no marker | 0 (main deck with density; extra rules not run) | whole run |
-| LVS | no mismatch | 0 | whole run |
-| scan shift, routed netlist | every bit | 38,944 bits, 8 chains, pass | make signoff-quetta |
-| four-state reset | no unknown | 0 unknown of 40 control outputs | make signoff-quetta |
-| sign-off's peak memory | | 28.9 GB (largest process, -j 6), 59 minutes | whole run |
-| CI time | 20 minutes | 19.2 minutes (10 passed, 0 failed) | clean clone of 95718d6 |
+| Target | Limit | Frozen | ECO | Run |
+|---|---|---|---|---|
+| plane out | 1,920 cycles | 1,920 | 1,920 | bench, workload run |
+| first word after load command | 8 cycles | 5 | 5 | bench, workload run |
+| last word and strobe | 1,940 cycles | 1,925 | 1,926 (bit set) | bench, workload run |
+| synthesized cells (estimate 29,000; bar 58,000) | 58,000 | 31,695 | 31,744 | `synth_cells` |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | release runs |
+| coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | release runs |
+| core utilization at freeze | 52% | 52.10% placed (53.07% final) | frozen placement (53.08% final) | check_floorplan.tcl in the release makes |
+| die | 18,549,000 to 18,606,000 um2 | 18,578,200 um2 | 18,578,200 um2 | release runs |
+| cells added, removed, moved (ECO) | 2% | | 66, 0, 0 (0.136%) | ECO release run |
+| setup WNS, func, slow / typ / fast | 0 ns | +0.385 / +1.777 / +1.966 | +0.384 / +1.769 / +1.961 | release runs, TNS 0 |
+| hold WNS, func, slow / typ / fast | 0 ns | +0.293 / +0.190 / +0.142 | +0.277 / +0.151 / +0.074 | release runs, TNS 0 |
+| setup WNS, shift, slow / typ / fast | 0 ns | +8.970 / +9.838 / +10.313 | +8.970 / +9.838 / +10.313 | release runs, TNS 0 |
+| hold WNS, shift, slow / typ / fast | 0 ns | +0.152 / +0.190 / +0.142 | +0.190 / +0.151 / +0.074 | release runs, TNS 0 |
+| clock-pin slew, typ | 150 ps | 94.4 ps | 94.4 ps | release runs |
+| slew, capacitance, fanout | Liberty and SDC | no pin over, listed pad pins aside | same | release runs |
+| SRAM clock lead, slow | 0.8 to 1.2 ns | 0.908 to 1.055 ns | 0.908 to 1.054 ns | own check on sign-off's slow parasitics, release makes |
+| panel bus at 45% and 55% duty | 0 ns | +0.799 setup, +2.206 hold (slow) | +0.788 setup, +2.188 hold (slow) | own check on the flow's extraction, release makes |
+| static IR drop | 3% | 0.75% (8.96 mV) | 0.75% (8.97 mV) | release runs |
+| power on the workload | | 57.8 mW (9.57 ms) | 57.8 mW | release runs |
+| DRC | no marker | 0 (main deck with density; extra rules not run) | 0 | release runs |
+| LVS | no mismatch | 0 | 0 | release runs |
+| scan shift, routed netlist | every bit | 38,944 bits, 8 chains | 39,136 bits, 8 chains | release makes |
+| four-state reset | no unknown | 0 unknown | 0 unknown (patched RTL) | release makes |
+| sign-off's peak memory and time | | 29.0 GB, 68 min (beside CI) | 29.5 GB, 57 min | release runs, -j 6 |
+| CI time | 20 minutes | 22.8 minutes (11 passed, 0 failed), beside a sign-off run | | clean clone of 47605ba |
 
 The kit's SRAM has its fast view characterized at -55 C, while the standard
 cells' fast corner is at -40 C. Sign-off's fast corner (fast_1p32V_m40C)
@@ -140,10 +147,10 @@ run beside the flow.
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make scan-sim` | gate-level scan shift through all eight chains |
 | `make route` | clock trees, shift hold repair, global and detailed routing |
-| `make eco` | two ECO rounds on sign-off's parasitics of the routed chip |
+| `make eco` | four ECO rounds on sign-off's parasitics of the routed chip |
 | `make chip` | final database, GDS, seal ring and density fill |
 | `make flow-image-routed` | `runs/routed.png` from the final GDS |
-| `make signoff` | `signoff-quetta`, then `signoff-eco` |
+| `make signoff` | `signoff-quetta`, then `signoff-eco`; `SIGNOFF_ARGS=--release` makes both release runs |
 | `make signoff-quetta` | the whole sign-off run of the frozen chip and the own checks on it (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make eco-source` | the patched copy of the sources under `build/eco` (`eco/rtl.patch`, `eco/bench.patch`, `eco/model.patch`) |
 | `make eco-bench`, `eco-mutants`, `eco-coverage` | sign-off's function checks on the patched copy |
@@ -152,6 +159,7 @@ run beside the flow.
 | `make signoff-eco` | the whole sign-off run of the ECO chip (`signoff/quetta_eco.toml`) and the own checks on it |
 | `make handoff` | hand-off views of both chips under `build/handoff` |
 | `make handoff-bad` | the hand-off's checks on bad inputs, where they must fail |
+| `make pad-list`, `make runs/handoff_summary.csv` | the committed pad lists and hand-off summary from the hand-off folders |
 
 `build/` is where everything is built. It may be a link to a cache folder.
 
@@ -173,4 +181,6 @@ from the distribution.
 - `doc/model.rst`: what the reference model covers
 - `runs/runs.rst`: the table of flow runs, with a record of each
 - `eco/README.rst`: the DC-balancing ECO's patches and how make applies them
-- `runs/pad_list.csv`: the pad list, generated by `flow/pad_list.tcl`
+- `runs/release.rst`: the recorded and release runs of release 1.0
+- `runs/pad_list.csv`, `runs/pad_list_eco.csv`: the pad lists, generated by `flow/pad_list.tcl`
+- `runs/handoff_summary.csv`: worst port slack and IR drop of both hand-offs, generated by `flow/handoff_summary.py`
