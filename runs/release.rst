@@ -178,6 +178,11 @@ in the route ECO and rerun the chip from the route ECO on; it was not run.
      - 0.773 to 1.067 ns (bank 10 under 0.8)
      - 0.908 to 1.055 ns
 
+``runs/routed_from_empty.png`` is the rebuilt chip's routed layout (``make
+runs/routed.png`` in the clean clone, copied under that name). The build
+folder's chips are in ``runs/routed.png`` (frozen) and
+``runs/routed_eco.png`` (ECO), unchanged since their whole runs.
+
 The build folder's frozen chip was then signed off with ``--release`` as
 well, since it is the chip of the hand-off and of the ECO (below).
 
@@ -236,4 +241,4 @@ Not run
   10,000 cells).
 - The ECO chip was not rebuilt from an empty build folder.
 - The route ECO fix for the clock lead of the rebuilt chip.
-- E6 of the design review.
+- E6 of the design review (``signoff/pending``).

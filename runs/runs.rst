@@ -5,6 +5,9 @@ One row for each flow run that decided something. Slack is in ns at the slow
 corner in func mode (5% derates, 0.3 ns setup and 0.05 ns hold uncertainty),
 with placement parasitics and ideal clocks unless the stage says otherwise.
 ``make flow-image`` draws ``placement.png`` from the placed database.
+The routed pictures are ``routed.png`` (frozen chip of the build folder),
+``routed_eco.png`` (ECO chip) and ``routed_from_empty.png`` (frozen chip
+rebuilt from an empty build folder).
 
 .. list-table::
    :header-rows: 1

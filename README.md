@@ -43,7 +43,9 @@ Hand-off: `make handoff` built both chips' folders. The pad lists
 IR drop of both (`runs/handoff_summary.csv`) are committed.
 
 Figures in this README come from the release runs named in the target
-table. The chips are those of the flow of 710db16: later commits change the
+table: the frozen chip's at e995daf, the ECO chip's at c8bdf22, the rebuild
+from empty at 877f2bd and CI at 47605ba. The README is current at the commit
+that adds `runs/routed_from_empty.png`. The chips are those of the flow of 710db16: later commits change the
 floorplan check's stage rule, the hand-off scripts, the ECO's bench and model
 patches, the key refresh, documents and records, none of which reaches the
 chips. A rebuild from an empty build folder is not bit-identical from global
@@ -68,10 +70,12 @@ with the clock tree, repair buffers and antenna diodes. The die is
 | timing, both modes, every corner | closed: no negative slack |
 | GDS with seal ring and fill, DRC, LVS | closed: no marker, no mismatch |
 | electrical limits, clock-pin slew | closed |
-| DC-balancing ECO: specification, review, patches, bench, model, ECO stage | closed; review row E6 not covered by the bench |
+| DC-balancing ECO: specification, review, patches, bench, model, ECO stage | closed |
+| DC-balancing ECO: review row E6 (color write in a field start's cycle) | open: no test, `signoff/pending` |
 | DC-balancing ECO: recorded and release runs | closed |
 | hand-off views (`make handoff`), both chips | closed |
-| frozen chip's whole make from an empty build folder | open: sign-off passed with `--release`, the own clock lead check failed (bank 10, 0.773 ns) |
+| frozen chip's whole make from an empty build folder | open: sign-off passed with `--release`, the own clock lead check failed (bank 10, 0.773 ns), `signoff/pending`; picture `runs/routed_from_empty.png` |
+| ECO chip rebuilt from an empty build folder | not run |
 | the kit's extra DRC rules | not run (sign-off leaves them out above 10,000 cells) |
 
 Size: the requirements estimate about 29,000 standard cells. The locked
