@@ -32,8 +32,29 @@ global_route -start_incremental
 # SRAM clock lead
 # Each bank's clock pin is brought within 0.9 to 1.1 ns of lead on its
 # launching registers, the window that scripts/check_clock_lead.tcl allows
-# less 0.1 ns, by taking off or adding delay buffers in front of the pin. The
-# new short nets are estimated, the rest keep sign-off's parasitics.
+# less 0.1 ns, by taking off or adding delay buffers in front of the pin.
+# Nets whose pins the trim changes lose sign-off's parasitics for the moved
+# pins: the timer hangs a new pin on the driver's node, so a delay buffer at
+# the end of the tap's 1 mm net read 0.15 ns early, and the lead after the
+# next extraction came out 0.2 ns under the trim's figure (bank 10 of the
+# rebuild from an empty build folder: 1.002 ns by the trim, 0.773 ns by the
+# clock lead check). Each such net is therefore estimated again from
+# placement, with the clock wire on Metal4 and Metal5 as in the tree stage,
+# and the first delay buffer behind the tap, which carries the long wire,
+# stays in place unless the lead is under the check's 0.8 ns: otherwise
+# only the short nets between it and the SRAM are cut.
+set_wire_rc -clock -layers {Metal4 Metal5}
+
+proc estimate_nets {names} {
+    foreach name $names {
+        set net [sta::find_net $name]
+        if {$net ne "NULL" && $net ne ""} {
+            est::estimate_parasitic_net $net
+        }
+    }
+    sta::delays_invalid
+}
+
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -96,11 +117,15 @@ foreach sram [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_2048x64
         set driver [net_driver $net]
         if {[string match "*clock_lead_delay*" [$driver getName]] && [llength [$net getITerms]] == 2} {
             set upstream [[$driver findITerm A] getNet]
+            set feeder [net_driver $upstream]
+            if {[sram_lead $clock $launch] >= 0.8 &&
+                ($feeder eq "" || ![string match "*clock_lead_delay*" [$feeder getName]])} break
             $iterm disconnect
             odb::dbInst_destroy $driver
             odb::dbNet_destroy $net
             $iterm connect $upstream
             lappend lead_nets [$upstream getName]
+            estimate_nets [list [$upstream getName]]
             continue
         }
         if {![string match "*clock_lead_tap*" [$driver getName]] || $raised == 3} break
@@ -119,6 +144,7 @@ foreach sram [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_2048x64
         $tap_input disconnect
         $tap_input connect $parent
         lappend lead_nets [$tree_net getName] [$parent getName]
+        estimate_nets [list [$tree_net getName] [$parent getName]]
         incr raised
     }
 
@@ -128,8 +154,10 @@ foreach sram [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_2048x64
     set added 0
     while {$added < 16 && [sram_lead $clock $launch] > 1.1} {
         set excess [expr {[sram_lead $clock $launch] - 1.0}]
-        insert_buffer -net [[$iterm getNet] getName] -load_pins [list [get_full_name $clock]] \
+        set feed [[$iterm getNet] getName]
+        insert_buffer -net $feed -load_pins [list [get_full_name $clock]] \
             -buffer_cell sg13g2_buf_2 -location $location -buffer_name clock_lead_delay -net_name clock_lead
+        estimate_nets [list $feed [[$iterm getNet] getName]]
         incr added
         if {1.0 - [sram_lead $clock $launch] > $excess} {
             set net [$iterm getNet]
@@ -139,6 +167,7 @@ foreach sram [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_2048x64
             odb::dbInst_destroy $driver
             odb::dbNet_destroy $net
             $iterm connect $upstream
+            estimate_nets [list [$upstream getName]]
             incr added -1
             break
         }
