@@ -58,7 +58,11 @@ eco-bench: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(ECO_SIGNOFF_CORES) --out $(eco_dir)/signoff/bench
 
 # patched model's tests, then its agreement with the logs of the last eco-bench
+# The logs must be newer than the patched copy's key, which takes a new date
+# only when the sources or patches change, so stale logs fail here.
 eco-model: eco-source
+	@test $(eco_dir)/signoff/bench/report.json -nt $(eco_dir)/source.key || \
+	    { echo "eco-model: no bench report newer than the patched sources, run make eco-bench first"; exit 1; }
 	mkdir -p $(eco_dir)/model
 	cd $(eco_src)/model && MODEL_OUT=$(abspath $(eco_dir)/model) python3 -m unittest test_quetta_model test_check_agreement
 	python3 $(eco_src)/scripts/check_model_agreement.py $(eco_dir)/signoff/bench
