@@ -267,11 +267,18 @@ design (the ECO bench).
        the polarity follows the color that the field took, which the
        testbench reads from the polarity of its slot 0 or from led_en.
        The interface specification now has this row.
-     - Not covered. The testbench does not resolve a ``NEXT_COLOR`` write
-       within 60 cycles of a field start, on either chip, and fails such a
-       run as a bench fault. ``+test=dc_frames`` (ECO bench) checks only
-       that the polarity follows the color written well ahead of the field
-       start.
+     - ``+test=dc_frames`` (ECO bench): six red and green fields after
+       rst_n with the bit set, each meeting a ``NEXT_COLOR`` write that sets
+       or clears red and updates the register in the cycle before, in or
+       after the cycle in which the core takes the field start. The pins do
+       not show that cycle, so the testbench accepts either color for any
+       write up to 60 cycles after the start pixel. It reads the color taken
+       from slot 0's polarity and checks ``led_en``,
+       ``STATUS.DISPLAYED_COLOR``, ``NEXT_COLOR`` and the polarity of every
+       plane against it. Not run: such a write with the bit clear, between
+       green and blue (read from ``led_en``), or at a field that is
+       abandoned. The frozen bench still fails such a write as a bench
+       fault.
    * - E7
      - minor
      - The interface specification says "within four core cycles of a load

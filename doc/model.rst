@@ -716,9 +716,9 @@ follows a held strobe, its receiver resets, and its field completions placed
 next to a held strobe are checked by the testbench alone. The dc_frames run
 has no case either, because its writes are timed from field completions
 placed to the cycle and it pulses rst_n in an inverted plane. Its write
-window sweep, green fields alone and abandoned red field are checked by the
-testbench alone as well. The registers and resets runs have no case, as on
-the frozen chip. Writes placed before a pixel land later in the testbench than in the model, so the cases change
+window sweep, green fields alone, abandoned red field and ``NEXT_COLOR``
+writes next to field starts are checked by the testbench alone as well. The
+registers and resets runs have no case, as on the frozen chip. Writes placed before a pixel land later in the testbench than in the model, so the cases change
 ``DC_BALANCE`` that way only before pixel 0.
 
 Results

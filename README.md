@@ -71,7 +71,7 @@ with the clock tree, repair buffers and antenna diodes. The die is
 | GDS with seal ring and fill, DRC, LVS | closed: no marker, no mismatch |
 | electrical limits, clock-pin slew | closed |
 | DC-balancing ECO: specification, review, patches, bench, model, ECO stage | closed |
-| DC-balancing ECO: review row E6 (color write in a field start's cycle) | open: no test, `signoff/pending` |
+| DC-balancing ECO: review row E6 (color write in a field start's cycle) | closed: `+test=dc_frames` of the ECO bench, added after the release runs (`runs/eco.rst`) |
 | DC-balancing ECO: recorded and release runs | closed |
 | hand-off views (`make handoff`), both chips | closed |
 | frozen chip's whole make from an empty build folder | open: sign-off passed with `--release`, the own clock lead check failed (bank 10, 0.773 ns), `signoff/pending`; picture `runs/routed_from_empty.png` |
