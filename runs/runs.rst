@@ -5,9 +5,10 @@ One row for each flow run that decided something. Slack is in ns at the slow
 corner in func mode (5% derates, 0.3 ns setup and 0.05 ns hold uncertainty),
 with placement parasitics and ideal clocks unless the stage says otherwise.
 ``make flow-image`` draws ``placement.png`` from the placed database.
-The routed pictures are ``routed.png`` (frozen chip of the build folder),
-``routed_eco.png`` (ECO chip) and ``routed_from_empty.png`` (frozen chip
-rebuilt from an empty build folder).
+The routed pictures are ``routed.png`` (frozen chip of release 1.1, built
+from an empty build folder at 74b75bd), ``routed_eco.png`` (ECO chip of
+release 1.1) and ``routed_from_empty.png`` (frozen chip rebuilt from an empty
+build folder at 877f2bd, whose clock lead missed on bank 10).
 
 .. list-table::
    :header-rows: 1
@@ -21,6 +22,33 @@ rebuilt from an empty build folder).
      - DRC
      - Cell area (um2)
      - Utilization
+   * - :doc:`rebuild` (frozen chip from an empty build folder, release 1.1, 74b75bd)
+     - make signoff-quetta with ``--release`` from an empty build folder: SIGNOFF PASS, 29 checks; every own check passes
+     - +0.298 func, +8.964 shift (slow)
+     - 0 (no failing endpoint)
+     - +0.139 (fast, func)
+     - 0
+     - 0 router violations, 0 DRC markers; LVS clean
+     - 972,172
+     - 52.10% placed; 53.07% final
+   * - :doc:`rebuild` (ECO chip on the frozen chip from an empty build folder, release 1.1, 6a581c9)
+     - make signoff-eco with ``--release``: SIGNOFF PASS, 30 checks; every own check passes
+     - +0.293 func, +8.964 shift (slow)
+     - 0 (no failing endpoint)
+     - +0.079 (fast, both modes)
+     - 0
+     - 0 DRC markers; LVS clean
+     - 973,502
+     - 53.08% final (52.10% placed)
+   * - :doc:`rebuild` (877f2bd rebuild run again from the route ECO with the lead fix)
+     - four route ECO rounds with the lead fix on the routed database of the 877f2bd rebuild: clock lead check passes (0.893 to 1.086 ns)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
    * - :doc:`release` (frozen chip of the build folder, release run, e995daf)
      - whole sign-off run with ``--release``: SIGNOFF PASS, 30 checks; every own check passes
      - +0.385 func, +8.970 shift (slow)

@@ -19,38 +19,41 @@ registers and panel unit above the 53-pad south row.
 
 ## Status
 
-Release 1.0 is declared on the design files of commit e995daf: the frozen
-chip and the DC-balancing ECO chip of the build folder (flow of 710db16), both SIGNOFF PASS with
-`signoff run --release`, with every own check passing on both. One item stays
-open in `signoff/pending`: the frozen chip rebuilt from an empty build folder
-also passed sign-off with `--release`, but its bank 10 SRAM clock lead read
-0.773 ns against 0.8 to 1.2 ns in the own check (`runs/release.rst`).
+Release 1.1 is declared on the design files of commit 6a581c9. Both chips
+were built from an empty build folder in a clean clone and passed
+`signoff run --release`, with every own check passing in the same makes, and
+`signoff/pending` is empty (`runs/rebuild.rst`).
 
-Frozen chip: SIGNOFF PASS with `--release` (`make signoff-quetta
-SIGNOFF_ARGS=--release` at e995daf, on the chip of the flow of 710db16 in the
-build folder). Its recorded whole run is in `runs/closure.rst`. Every own
-check passed in the same make.
+Frozen chip: `make signoff-quetta SIGNOFF_ARGS=--release` at 74b75bd, from
+an empty build folder, gave SIGNOFF PASS (29 checks, record included) and
+passed the own scan shift, four-state reset, SRAM clock lead, floorplan and
+duty cycle checks. The route ECO's lead trim now estimates every net that it
+changes, which brought the clock lead of the rebuilt chip back into the band
+(0.901 to 1.065 ns, against 0.773 ns on bank 10 in the rebuild at 877f2bd).
 
-ECO chip (DC balancing, `eco/`, `flow/eco_patch.tcl`): SIGNOFF PASS with
-`--release` (`make signoff-eco SIGNOFF_ARGS=--release` at c8bdf22, on the ECO
-chip built on the frozen chip's final database of the flow of 710db16), after
-a recorded run at 877f2bd. 66 cells were added and none removed, moved or
-resized, 0.136% of the frozen standard cells against the 2% limit. Every own
-check passed in the same make. Records: `runs/eco.rst`, `runs/release.rst`.
+ECO chip (DC balancing, `eco/`, `flow/eco_patch.tcl`): built on that frozen
+chip's final database in the same build folder, then `make signoff-eco
+SIGNOFF_ARGS=--release` at 6a581c9: SIGNOFF PASS (30 checks, record included), with every own check passing. The ECO added 66 cells and removed, moved or resized none, 0.136% of the frozen standard cells against the 2% limit. Its bench carries the new E6 fields of `+test=dc_frames` (16 of 16 items). Records:
+`runs/rebuild.rst`, `runs/eco.rst`.
 
-Hand-off: `make handoff` built both chips' folders. The pad lists
-(`runs/pad_list.csv`, `runs/pad_list_eco.csv`) and the worst port slack and
-IR drop of both (`runs/handoff_summary.csv`) are committed.
+Release 1.0 (`runs/release.rst`) was the pair of chips of the flow of 710db16
+in the build folder, both SIGNOFF PASS with `--release`. Its records stay as
+they were run.
 
-Figures in this README come from the release runs named in the target
-table: the frozen chip's at e995daf, the ECO chip's at c8bdf22, the rebuild
-from empty at 877f2bd and CI at 47605ba. The README is current at the commit
-that adds `runs/routed_from_empty.png`. The chips are those of the flow of 710db16: later commits change the
-floorplan check's stage rule, the hand-off scripts, the ECO's bench and model
-patches, the key refresh, documents and records, none of which reaches the
-chips. A rebuild from an empty build folder is not bit-identical from global
-placement on: the rebuilt frozen chip differs in 67 and 44 cells (mostly hold
-delay cells and antenna diodes) and misses the clock lead on bank 10.
+Hand-off: `make handoff` built both chips' folders from the release 1.1
+chips. The pad lists (`runs/pad_list.csv`, `runs/pad_list_eco.csv`) and the
+worst port slack and IR drop of both (`runs/handoff_summary.csv`) are
+committed.
+
+Figures in this README come from the release 1.1 makes named in the target
+table, and CI from a clean clone of CI_COMMIT. `runs/signoff.csv` holds the
+figures of the recorded runs of the release 1.0 chips (the frozen chip's
+whole run of the flow of 710db16 in `runs/closure.rst`, and the ECO chip's
+run with `--record` at 877f2bd). The release 1.1 runs' record check found
+their main figures within 2% of it, so the file was not renewed. A rebuild from an empty build folder is
+not bit-identical from global placement on: three builds of the same flow
+gave three different placed databases, with equal placements for two of
+them where it was compared.
 
 RTL freeze: the RTL is frozen at commit a8eb8bd. After the freeze an RTL
 change needs a reason from a report, a review or a failing test. The
@@ -71,11 +74,10 @@ with the clock tree, repair buffers and antenna diodes. The die is
 | GDS with seal ring and fill, DRC, LVS | closed: no marker, no mismatch |
 | electrical limits, clock-pin slew | closed |
 | DC-balancing ECO: specification, review, patches, bench, model, ECO stage | closed |
-| DC-balancing ECO: review row E6 (color write in a field start's cycle) | closed: `+test=dc_frames` of the ECO bench, added after the release runs (`runs/eco.rst`) |
-| DC-balancing ECO: recorded and release runs | closed |
+| DC-balancing ECO: review row E6 (color write in a field start's cycle) | closed: `+test=dc_frames` of the ECO bench (`runs/eco.rst`) |
+| frozen chip's whole make from an empty build folder | closed: `make signoff-quetta SIGNOFF_ARGS=--release` at 74b75bd |
+| ECO chip built on it in the same folder, release run | closed: `make signoff-eco SIGNOFF_ARGS=--release` at 6a581c9 |
 | hand-off views (`make handoff`), both chips | closed |
-| frozen chip's whole make from an empty build folder | open: sign-off passed with `--release`, the own clock lead check failed (bank 10, 0.773 ns), `signoff/pending`; picture `runs/routed_from_empty.png` |
-| ECO chip rebuilt from an empty build folder | not run |
 | the kit's extra DRC rules | not run (sign-off leaves them out above 10,000 cells) |
 
 Size: the requirements estimate about 29,000 standard cells. The locked
@@ -89,9 +91,9 @@ and 6 is inside the accepted range.
 
 ## Targets and results
 
-The frozen column comes from the release run of `make signoff-quetta` at
-e995daf, unless the row says otherwise. The ECO column comes from the release run of
-`make signoff-eco` at c8bdf22.
+The frozen column comes from `make signoff-quetta SIGNOFF_ARGS=--release` at
+74b75bd and the ECO column from `make signoff-eco SIGNOFF_ARGS=--release` at
+6a581c9, both in one clean clone whose build folder started empty.
 
 | Target | Limit | Frozen | ECO | Run |
 |---|---|---|---|---|
@@ -104,22 +106,23 @@ e995daf, unless the row says otherwise. The ECO column comes from the release ru
 | core utilization at freeze | 52% | 52.10% placed (53.07% final) | frozen placement (53.08% final) | check_floorplan.tcl in the release makes |
 | die | 18,549,000 to 18,606,000 um2 | 18,578,200 um2 | 18,578,200 um2 | release runs |
 | cells added, removed, moved (ECO) | 2% | | 66, 0, 0 (0.136%) | ECO release run |
-| setup WNS, func, slow / typ / fast | 0 ns | +0.385 / +1.777 / +1.966 | +0.384 / +1.769 / +1.961 | release runs, TNS 0 |
-| hold WNS, func, slow / typ / fast | 0 ns | +0.293 / +0.190 / +0.142 | +0.277 / +0.151 / +0.074 | release runs, TNS 0 |
-| setup WNS, shift, slow / typ / fast | 0 ns | +8.970 / +9.838 / +10.313 | +8.970 / +9.838 / +10.313 | release runs, TNS 0 |
-| hold WNS, shift, slow / typ / fast | 0 ns | +0.152 / +0.190 / +0.142 | +0.190 / +0.151 / +0.074 | release runs, TNS 0 |
-| clock-pin slew, typ | 150 ps | 94.4 ps | 94.4 ps | release runs |
+| setup WNS, func, slow / typ / fast | 0 ns | +0.298 / +1.776 / +1.966 | +0.293 / +1.780 / +1.969 | release runs, TNS 0 |
+| hold WNS, func, slow / typ / fast | 0 ns | +0.303 / +0.191 / +0.139 | +0.293 / +0.161 / +0.079 | release runs, TNS 0 |
+| setup WNS, shift, slow / typ / fast | 0 ns | +8.964 / +9.834 / +10.312 | +8.964 / +9.834 / +10.312 | release runs, TNS 0 |
+| hold WNS, shift, slow / typ / fast | 0 ns | +0.151 / +0.191 / +0.141 | +0.184 / +0.161 / +0.079 | release runs, TNS 0 |
+| clock-pin slew, typ | 150 ps | 94.5 ps | 94.5 ps | release runs |
 | slew, capacitance, fanout | Liberty and SDC | no pin over, listed pad pins aside | same | release runs |
-| SRAM clock lead, slow | 0.8 to 1.2 ns | 0.908 to 1.055 ns | 0.908 to 1.054 ns | own check on sign-off's slow parasitics, release makes |
-| panel bus at 45% and 55% duty | 0 ns | +0.799 setup, +2.206 hold (slow) | +0.788 setup, +2.188 hold (slow) | own check on the flow's extraction, release makes |
+| SRAM clock lead, slow | 0.8 to 1.2 ns | 0.901 to 1.065 ns | 0.901 to 1.064 ns | own check on sign-off's slow parasitics, release makes |
+| panel bus at 45% and 55% duty | 0 ns | +0.798 setup, +2.207 hold (slow) | +0.803 setup, +2.186 hold (slow) | own check on the flow's extraction, release makes |
 | static IR drop | 3% | 0.75% (8.96 mV) | 0.75% (8.97 mV) | release runs |
-| power on the workload | | 57.8 mW (9.57 ms) | 57.8 mW | release runs |
+| power on the workload | | 57.7 mW (9.57 ms) | 57.8 mW | release runs |
 | DRC | no marker | 0 (main deck with density; extra rules not run) | 0 | release runs |
 | LVS | no mismatch | 0 | 0 | release runs |
 | scan shift, routed netlist | every bit | 38,944 bits, 8 chains | 39,136 bits, 8 chains | release makes |
 | four-state reset | no unknown | 0 unknown | 0 unknown (patched RTL) | release makes |
-| sign-off's peak memory and time | | 29.0 GB, 68 min (beside CI) | 29.5 GB, 57 min | release runs, -j 6 |
-| CI time | 20 minutes | 22.8 minutes (11 passed, 0 failed), beside a sign-off run | | clean clone of 47605ba |
+| sign-off's peak memory and time | | 28.2 GB, 65 min | 27.3 GB, 56 min | release runs, -j 6 |
+| whole make from an empty build folder | | 3 h 7 min, flow at 6 threads | 23 min of ECO flow beside the frozen sign-off, then 65 min | release makes |
+| CI time | 20 minutes | CI_TIME | | CI_RUN |
 
 The kit's SRAM has its fast view characterized at -55 C, while the standard
 cells' fast corner is at -40 C. Sign-off's fast corner (fast_1p32V_m40C)
