@@ -226,3 +226,12 @@ Not run
   release 1.0's, which the record checks of both runs accepted.
 - The bit-for-bit difference between builds from an empty folder was not
   traced. The placed databases of three builds differ in bytes.
+
+CI
+--
+
+A clean clone of 6a581c9, beside the frozen chip's sign-off run, and one of
+73ed4cb on a quiet machine, each with an empty build folder and home::
+
+    11 passed, 0 failed        1,288 s
+    11 passed, 0 failed        1,351 s

@@ -46,14 +46,15 @@ worst port slack and IR drop of both (`runs/handoff_summary.csv`) are
 committed.
 
 Figures in this README come from the release 1.1 makes named in the target
-table, and CI from a clean clone of CI_COMMIT. `runs/signoff.csv` holds the
+table, and CI from a clean clone of 73ed4cb. `runs/signoff.csv` holds the
 figures of the recorded runs of the release 1.0 chips (the frozen chip's
 whole run of the flow of 710db16 in `runs/closure.rst`, and the ECO chip's
 run with `--record` at 877f2bd). The release 1.1 runs' record check found
 their main figures within 2% of it, so the file was not renewed. A rebuild from an empty build folder is
-not bit-identical from global placement on: three builds of the same flow
-gave three different placed databases, with equal placements for two of
-them where it was compared.
+not bit-identical from global placement on. Three builds with the same
+placement inputs gave placed databases that differ in bytes; for the two
+that were compared, every instance's place, master and connections were
+equal, and the routed chips differed in some tens of hold and antenna cells.
 
 RTL freeze: the RTL is frozen at commit a8eb8bd. After the freeze an RTL
 change needs a reason from a report, a review or a failing test. The
@@ -122,7 +123,7 @@ The frozen column comes from `make signoff-quetta SIGNOFF_ARGS=--release` at
 | four-state reset | no unknown | 0 unknown | 0 unknown (patched RTL) | release makes |
 | sign-off's peak memory and time | | 28.2 GB, 65 min | 27.3 GB, 56 min | release runs, -j 6 |
 | whole make from an empty build folder | | 3 h 7 min, flow at 6 threads | 23 min of ECO flow beside the frozen sign-off, then 65 min | release makes |
-| CI time | 20 minutes | CI_TIME | | CI_RUN |
+| CI time | 20 minutes | 22.5 minutes (11 passed, 0 failed) | | clean clone of 73ed4cb, empty build folder and home |
 
 The kit's SRAM has its fast view characterized at -55 C, while the standard
 cells' fast corner is at -40 C. Sign-off's fast corner (fast_1p32V_m40C)
@@ -161,7 +162,7 @@ run beside the flow.
 | `make signoff-quetta` | the whole sign-off run of the frozen chip and the own checks on it (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make eco-source` | the patched copy of the sources under `build/eco` (`eco/rtl.patch`, `eco/bench.patch`, `eco/model.patch`) |
 | `make eco-bench`, `eco-mutants`, `eco-coverage` | sign-off's function checks on the patched copy |
-| `make eco-model` | the patched model's tests and its agreement with the last `make eco-bench` |
+| `make eco-model` | the patched model's tests and its agreement with the last `make eco-bench`, which must be newer than the patched sources |
 | `make eco-chip` | the DC-balancing ECO on the frozen chip's final database, to the sealed and filled GDS |
 | `make signoff-eco` | the whole sign-off run of the ECO chip (`signoff/quetta_eco.toml`) and the own checks on it |
 | `make handoff` | hand-off views of both chips under `build/handoff` |
