@@ -89,6 +89,8 @@ the result::
     u_core/gen_bank[10].u_slice/u_sram/u_macro           2.634     3.527     0.893     0.623
     CLOCK LEAD PASS
 
+The layout of this rerun, after the flow's final stage and GDS (``make
+runs/routed.png`` in that build folder), is ``runs/routed_lead_fix.png``.
 The twelve banks read 0.893 to 1.086 ns. Bank 10 stays at 0.893 ns, since
 its only delay buffer is the first behind the tap and taking it off would
 add about 0.25 ns. The lead is not centred in the band.

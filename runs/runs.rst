@@ -8,7 +8,9 @@ with placement parasitics and ideal clocks unless the stage says otherwise.
 The routed pictures are ``routed.png`` (frozen chip of release 1.1, built
 from an empty build folder at 74b75bd), ``routed_eco.png`` (ECO chip of
 release 1.1) and ``routed_from_empty.png`` (frozen chip rebuilt from an empty
-build folder at 877f2bd, whose clock lead missed on bank 10).
+build folder at 877f2bd, whose clock lead missed on bank 10) and
+``routed_lead_fix.png`` (that rebuild run again from the route ECO with the
+lead fix).
 
 .. list-table::
    :header-rows: 1
