@@ -12,6 +12,7 @@ SIGNOFF_CORES ?= 8
 -include flow/eco.mk
 -include flow/eco_flow.mk
 -include flow/handoff.mk
+-include flow/antenna.mk
 
 .PHONY: help bench mutants coverage ci handoff
 
