@@ -13,6 +13,7 @@ SIGNOFF_CORES ?= 8
 -include flow/eco_flow.mk
 -include flow/handoff.mk
 -include flow/antenna.mk
+-include flow/limits.mk
 
 .PHONY: help bench mutants coverage ci handoff
 

@@ -352,6 +352,12 @@ signoff_chip = status=0; \
 	$(MAKE) --no-print-directory check-duty-cycle DUTY_ODB=$(3) DUTY_SPEF=$(5) || status=1; \
 	exit $$status
 
+# sign-off refuses --record and --release in one run, since a release compares
+# its figures with the record; refuse them before the flow starts
+ifneq ($(and $(filter --record,$(SIGNOFF_ARGS)),$(filter --release,$(SIGNOFF_ARGS))),)
+$(error SIGNOFF_ARGS: --record and --release go in runs of their own)
+endif
+
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-quetta || status=1; \
