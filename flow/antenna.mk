@@ -51,3 +51,4 @@ antenna-bad: $(antenna_deck)
 	echo '<report-database>' > build/antenna/bad/broken.lyrdb
 	python3 flow/antenna_count.py build/antenna/bad/broken.lyrdb antenna_bad; test $$? -eq 1
 	@echo "ANTENNA BAD: the check failed the antenna, a wrong top cell and a broken report, and passed the stub"
+

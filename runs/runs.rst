@@ -5,9 +5,9 @@ One row for each flow run that decided something. Slack is in ns at the slow
 corner in func mode (5% derates, 0.3 ns setup and 0.05 ns hold uncertainty),
 with placement parasitics and ideal clocks unless the stage says otherwise.
 ``make flow-image`` draws ``placement.png`` from the placed database.
-The routed pictures are ``routed.png`` (frozen chip of release 1.1, built
-from an empty build folder at 74b75bd), ``routed_eco.png`` (ECO chip of
-release 1.1) and ``routed_from_empty.png`` (frozen chip rebuilt from an empty
+The routed pictures are ``routed.png`` (frozen chip of the recorded run,
+built from an empty build folder at 34607e6), ``routed_eco.png`` (ECO chip of
+the recorded run) and ``routed_from_empty.png`` (frozen chip rebuilt from an empty
 build folder at 877f2bd, whose clock lead missed on bank 10) and
 ``routed_lead_fix.png`` (that rebuild run again from the route ECO with the
 lead fix).
@@ -24,6 +24,24 @@ lead fix).
      - DRC
      - Cell area (um2)
      - Utilization
+   * - :doc:`recorded_run` (frozen chip from an empty build folder, recorded run, 34607e6)
+     - make signoff-quetta with ``--record`` on the chip that make signoff built from an empty build folder: SIGNOFF PASS, 29 checks; every own check passes; strict antenna check 0 markers
+     - +0.297 func, +8.964 shift (slow)
+     - 0 (no failing endpoint)
+     - +0.145 (fast, both modes)
+     - 0
+     - 0 router violations, 0 DRC markers; LVS clean
+     - 972,137
+     - 52.10% placed; 53.07% final
+   * - :doc:`recorded_run` (ECO chip on it, recorded run, 34607e6)
+     - make signoff-eco with ``--record``: SIGNOFF PASS, 30 checks; every own check passes; strict antenna check 0 markers
+     - +0.293 func, +8.964 shift (slow)
+     - 0 (no failing endpoint)
+     - +0.080 (fast, both modes)
+     - 0
+     - 0 router violations, 0 DRC markers; LVS clean
+     - 973,500
+     - 53.08% final (52.10% placed)
    * - :doc:`rebuild` (frozen chip from an empty build folder, release 1.1, 74b75bd)
      - make signoff-quetta with ``--release`` from an empty build folder: SIGNOFF PASS, 29 checks; every own check passes
      - +0.298 func, +8.964 shift (slow)
