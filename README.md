@@ -48,7 +48,7 @@ worst port slack and IR drop of both (`runs/handoff_summary.csv`) are
 committed from those, not from the recorded run.
 
 Figures in this README come from the recorded run named in the target
-table, and CI from the landing of 34607e6. A rebuild from an empty build
+table, and CI from a clean clone of 8d38f1a. A rebuild from an empty build
 folder is not bit-identical from global placement on. Three builds with the
 same placement inputs gave placed databases that differ in bytes; for the two
 that were compared, every instance's place, master and connections were
@@ -134,7 +134,7 @@ are in `runs/rebuild.rst`.
 | four-state reset | no unknown | 0 unknown | 0 unknown (patched RTL) | recorded makes |
 | sign-off's peak memory and time | | 28.5 GB, 52 min | 29.2 GB, 54 min | recorded runs, -j 6 |
 | whole make from an empty build folder | | flow to the sealed GDS in 1 h 40 min at 6 threads, sign-off make 63 min | ECO flow 23 min, sign-off make 63 min | recorded run |
-| CI time | 20 minutes | 20.1 minutes (1,204 s, passed) | | landing of 34607e6 |
+| CI time | 20 minutes | 16.2 minutes (970 s, 12 passed, 0 failed) | | clean clone of 8d38f1a, empty build folder and home (the landing of 34607e6 took 1,204 s) |
 
 The kit's SRAM has its fast view characterized at -55 C, while the standard
 cells' fast corner is at -40 C. Sign-off's fast corner (fast_1p32V_m40C)
