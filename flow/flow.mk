@@ -286,9 +286,12 @@ check-floorplan-bad: $(placed_odb)
 DUTY_ODB ?= $(flow_results)/4_cts.odb
 DUTY_SPEF ?=
 
+# the duty check's working folder; each chip's sign-off make names its own
+DUTY_OUT ?= $(flow_checks)/duty
+
 check-duty-cycle:
 	DUTY_SLOW_LIBS="$(call flow_var,SLOW_LIB_FILES)" DUTY_FAST_LIBS="$(call flow_var,FAST_LIB_FILES)" \
-	    DUTY_DIR=$(flow_checks)/duty tclsh scripts/check_duty_cycle.tcl $(DUTY_ODB) $(DUTY_SPEF)
+	    DUTY_DIR=$(DUTY_OUT) tclsh scripts/check_duty_cycle.tcl $(DUTY_ODB) $(DUTY_SPEF)
 
 check-duty-cycle-bad:
 	! DUTY_SLOW_LIBS="$(call flow_var,SLOW_LIB_FILES)" DUTY_FAST_LIBS="$(call flow_var,FAST_LIB_FILES)" \
@@ -309,13 +312,15 @@ check-duty-cycle-bad:
 # with its tree and, once routed, its parasitics
 LEAD_ODB ?= $(flow_results)/4_cts.odb
 LEAD_SPEF ?=
+# the lead check's log; each chip's sign-off make names its own
+LEAD_LOG ?= $(flow_checks)/clock_lead.log
 lead_run = LEAD_ODB=$(1) LEAD_SPEF=$(2) LEAD_LIBS="$(call flow_var,SLOW_LIB_FILES)" \
     $(openroad_batch) scripts/check_clock_lead.tcl
 
 check-clock-lead:
 	mkdir -p $(flow_checks)
-	$(call lead_run,$(LEAD_ODB),$(LEAD_SPEF)) > $(flow_checks)/clock_lead.log 2>&1; \
-	    status=$$?; grep -v '^ *[0-9]*#' $(flow_checks)/clock_lead.log | grep 'gen_bank\|sram\|FAIL\|PASS'; exit $$status
+	$(call lead_run,$(LEAD_ODB),$(LEAD_SPEF)) > $(LEAD_LOG) 2>&1; \
+	    status=$$?; grep -v '^ *[0-9]*#' $(LEAD_LOG) | grep 'gen_bank\|sram\|FAIL\|PASS'; exit $$status
 
 check-clock-lead-bad:
 	mkdir -p $(flow_checks)
@@ -345,11 +350,12 @@ signoff_chip = status=0; \
 	grep 'Maximum resident\|Elapsed' build/signoff/$(2)_time.log || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(3) SCAN_CHAINS=$(4) scan_out=build/scan/$(2) || status=1; \
 	$(MAKE) --no-print-directory xcheck XCHECK_DESIGN=$(6) XCHECK_DIR=build/xcheck/$(2) || status=1; \
-	$(MAKE) --no-print-directory check-clock-lead LEAD_ODB=$(3) \
+	$(MAKE) --no-print-directory check-clock-lead LEAD_ODB=$(3) LEAD_LOG=$(flow_checks)/clock_lead_$(2).log \
 	    LEAD_SPEF=build/signoff/$(2)/parasitics/slow_1p08V_125C.spef || status=1; \
 	$(call check_floorplan_run,$(placed_odb),placed) || status=1; \
 	$(call check_floorplan_run,$(3),final) || status=1; \
-	$(MAKE) --no-print-directory check-duty-cycle DUTY_ODB=$(3) DUTY_SPEF=$(5) || status=1; \
+	$(MAKE) --no-print-directory check-duty-cycle DUTY_ODB=$(3) DUTY_SPEF=$(5) DUTY_OUT=$(flow_checks)/duty_$(2) \
+	    || status=1; \
 	exit $$status
 
 # sign-off refuses --record and --release in one run, since a release compares
