@@ -198,4 +198,11 @@ Own check excerpts, frozen chip
 Sign-off's slowest checks in the frozen run: drc 3,085 s, lvs 2,964 s,
 mutants 2,395 s, rtl 2,000 s, ir 1,417 s; they run side by side at -j 6.
 The layout picture ``runs/routed.png`` is this run's frozen chip and
-``runs/routed_eco.png`` its ECO chip.
+``runs/routed_eco.png`` its ECO chip, both drawn by ``make runs/routed.png``
+and ``make runs/routed_eco.png`` in the clone from its final GDS.
+
+After the run, acc4acb gave each chip's clock lead log and duty-cycle folder
+a name of its own (the ECO chip's checks had overwritten the frozen chip's
+log; the make output kept both). ``make check-clock-lead`` and ``make
+check-duty-cycle`` with the new paths on the recorded ECO chip passed again,
+0.893 to 1.086 ns of lead.

@@ -42,6 +42,15 @@ lead fix).
      - 0 router violations, 0 DRC markers; LVS clean
      - 973,500
      - 53.08% final (52.10% placed)
+   * - :doc:`recorded_run` (strict antenna check of 0f672f6 on the recorded run's GDS and on release 1.1's)
+     - ``make check-antenna`` on each chip's sealed and filled GDS: 0 markers on all four, 31 rule categories read; ``make antenna-bad`` fails its bad layout with 12 markers
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 antenna markers (strict copy of the kit's deck)
+     - not read
+     - not read
    * - :doc:`rebuild` (frozen chip from an empty build folder, release 1.1, 74b75bd)
      - make signoff-quetta with ``--release`` from an empty build folder: SIGNOFF PASS, 29 checks; every own check passes
      - +0.298 func, +8.964 shift (slow)

@@ -48,7 +48,13 @@ worst port slack and IR drop of both (`runs/handoff_summary.csv`) are
 committed from those, not from the recorded run.
 
 Figures in this README come from the recorded run named in the target
-table, and CI from a clean clone of 8d38f1a. A rebuild from an empty build
+table, and CI from a clean clone of 8d38f1a (a clean clone of acc4acb also
+passed, 12 of 12 in 1,049 s). The commits after 34607e6 (0f672f6 to acc4acb)
+add the strict antenna check, the worst-pin report, a guard against
+`--record` with `--release`, and per-chip log names for the clock lead and
+duty-cycle checks; none of them changes a flow stage's inputs, the RTL or the
+constraints, so the figures stand for the head of main. The antenna figures
+come from the check of 0f672f6 run on the recorded run's GDS. A rebuild from an empty build
 folder is not bit-identical from global placement on. Three builds with the
 same placement inputs gave placed databases that differ in bytes; for the two
 that were compared, every instance's place, master and connections were
