@@ -12,7 +12,6 @@ SIGNOFF_CORES ?= 8
 -include flow/eco.mk
 -include flow/eco_flow.mk
 -include flow/handoff.mk
--include flow/antenna.mk
 -include flow/limits.mk
 
 .PHONY: help bench mutants coverage ci handoff

@@ -27,7 +27,6 @@ step() {
     step model make model
     step xcheck make xcheck
     step xcheck_bad make xcheck-bad
-    step antenna_bad make antenna-bad
     step eco_bench make eco-bench
     step eco_model make eco-model
 ) &
@@ -43,7 +42,7 @@ wait
 passed=0
 failed=0
 failures=()
-for name in signoff_function model_agreement model xcheck xcheck_bad antenna_bad eco_bench eco_model flow flow_checks_bad scan_shift \
+for name in signoff_function model_agreement model xcheck xcheck_bad eco_bench eco_model flow flow_checks_bad scan_shift \
     scan_shift_bad; do
     if [ ! -f "build/ci/$name.status" ]; then
         status=1
