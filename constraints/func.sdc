@@ -61,10 +61,12 @@ set_max_delay 11.111 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
 # host and core crossings
-# host_clk and core_clk have no phase relation. The FIFO's Gray pointers and
-# the receiver reset handshake pass through synchronizers, and a FIFO word is
-# read only after the write pointer has crossed. Each path is bounded to one
-# core_clk period and has no hold check.
+# host_clk and core_clk have no phase relation. The FIFO's Gray pointers, the
+# overflow toggle, the host running level and the receiver reset handshake pass
+# through two-flop synchronizers, and a FIFO word is read only after the write
+# pointer has crossed. rst_n, timed from core_clk, reaches the host reset
+# synchronizer under the core to host bound as well. Each path is bounded to
+# one core_clk period and has no hold check.
 set_max_delay 11.111 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
 set_max_delay 11.111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]

@@ -742,6 +742,246 @@ run checks panel setup and hold at both extremes.
 The SRAM clock pins lead the bank slice registers by about 1.0 ns at the slow
 corner. The lead serves both the read path and the SRAM input hold.
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+host_clk and core_clk meet only in the receiver, and the asynchronous inputs
+meet core_clk only in their synchronizers. Every timing exception therefore
+lies on one of these crossings or holds a test control or the reset pad at
+its mode's value. Each crossing path is bounded to one core_clk period
+(11.111 ns, with clock latency ignored) and has no hold check. Neither mode
+has a multicycle path, a clock group, a disabled arc or a setup false path.
+In the constraints, ``$async_inputs`` holds spi_sclk, spi_cs_n, spi_mosi and
+rst_n, and ``$host_registers`` and ``$core_registers`` hold every register of
+that clock.
+
+Sign-off counts each constraint line that sets a path exception, a constant or
+a disabled arc as one exception, however many objects its ``-from`` list
+names. A line that is read at several corners counts once, and the two modes'
+constraint files count apart. The excepted endpoints of a path exception are
+the endpoint pins that its ``-from`` and ``-to`` reach at the slow corner,
+with the delay bounds already applied. They are added up over the exceptions
+of both modes, so a crossing counts once for its bound and once for its hold
+cut, and case analysis adds no endpoint. The recorded run of 34607e6 gives 15
+exceptions and 116 excepted endpoints, for the frozen chip and for the ECO
+chip alike. Line numbers are those of the current constraint files. In the
+recorded run's func constraints the comment above the crossing bounds was two
+lines shorter and named neither the overflow toggle nor rst_n.
+
+.. list-table:: Exceptions, recorded run of 34607e6
+   :header-rows: 1
+
+   * - Mode
+     - Line
+     - Constraint
+     - Endpoints
+     - Reason
+   * - func
+     - 30
+     - ``set_case_analysis 0 [get_ports test_mode]``
+     - 0
+     - The application ties test_mode low, which selects the synchronized
+       resets.
+   * - func
+     - 31
+     - ``set_case_analysis 0 [get_ports scan_en]``
+     - 0
+     - scan_en low selects the functional input of every scan flop.
+   * - func
+     - 60
+     - ``set_max_delay 11.111 -ignore_clock_latency -from $async_inputs``
+     - 16
+     - The SPI inputs are sampled by two-flop synchronizers and rst_n reaches
+       only the reset synchronizers, so no clock edge relates these inputs to
+       a register. The bound keeps each path within one core_clk period.
+   * - func
+     - 61
+     - ``set_false_path -hold -from $async_inputs``
+     - 16
+     - The same paths change at any point of the cycle, and the second flop of
+       each synchronizer absorbs that, so a hold or removal check has no
+       meaning.
+   * - func
+     - 70
+     - ``set_max_delay 11.111 -ignore_clock_latency -from [get_clocks
+       host_clk] -to [get_clocks core_clk]``
+     - 16
+     - The two clocks have no phase relation. The Gray write pointer, the
+       overflow toggle and the host running level each pass a two-flop
+       synchronizer, and a FIFO word is read only at an entry that the
+       synchronized write pointer shows full.
+   * - func
+     - 71
+     - ``set_false_path -hold -from [get_clocks host_clk] -to [get_clocks
+       core_clk]``
+     - 16
+     - No hold check on the same crossings.
+   * - func
+     - 72
+     - ``set_max_delay 11.111 -ignore_clock_latency -from [get_clocks
+       core_clk] -to [get_clocks host_clk]``
+     - 6
+     - The Gray read pointer passes a two-flop synchronizer. The receiver
+       reset bit asserts the host-domain reset synchronizer asynchronously,
+       and the synchronizer releases on host_clk.
+   * - func
+     - 73
+     - ``set_false_path -hold -from [get_clocks core_clk] -to [get_clocks
+       host_clk]``
+     - 6
+     - No hold or removal check on the same crossings.
+   * - shift
+     - 19
+     - ``set_case_analysis 1 [get_ports test_mode]``
+     - 0
+     - Every asynchronous reset comes from the rst_n pad, so no register can
+       pulse a reset while patterns shift.
+   * - shift
+     - 20
+     - ``set_case_analysis 1 [get_ports scan_en]``
+     - 0
+     - scan_en high selects the scan input of every scan flop.
+   * - shift
+     - 25
+     - ``set_case_analysis 1 [get_ports rst_n]``
+     - 0
+     - The tester holds rst_n high while it shifts and moves it only with both
+       clocks stopped, so no clock edge relates rst_n to a register.
+   * - shift
+     - 57
+     - ``set_max_delay 11.111 -ignore_clock_latency -from $host_registers -to
+       [get_clocks core_clk]``
+     - 16
+     - No chain crosses between the clocks, and the functional crossings keep
+       the bound that they have in func.
+   * - shift
+     - 58
+     - ``set_false_path -hold -from $host_registers -to [get_clocks
+       core_clk]``
+     - 16
+     - No hold check on the same crossings, as in func.
+   * - shift
+     - 59
+     - ``set_max_delay 11.111 -ignore_clock_latency -from $core_registers -to
+       [get_clocks host_clk]``
+     - 4
+     - As line 57, for the read pointer. The bound starts at registers, so
+       the tester inputs on host_code[7:1], which are timed on core_clk, keep
+       their setup and hold checks into the host bus registers.
+   * - shift
+     - 60
+     - ``set_false_path -hold -from $core_registers -to [get_clocks
+       host_clk]``
+     - 4
+     - As line 58, for the read pointer.
+   * - both
+     - 15 lines
+     -
+     - 116
+     -
+
+The bound and the hold cut of a crossing match the same endpoints, so each
+pair of lines is listed once below.
+
+.. list-table:: Excepted endpoints by group, recorded run of 34607e6
+   :header-rows: 1
+
+   * - Mode
+     - Lines
+     - Endpoints
+     - Pin
+     - Count
+   * - func
+     - 60, 61
+     - first stage of the spi_sclk, spi_cs_n and spi_mosi synchronizers
+       (``u_spi/u_sync_*/first``)
+     - D
+     - 3
+   * - func
+     - 60, 61
+     - both flops of the core_clk and host_clk reset synchronizers
+       (``u_resets/u_core_sync``, ``u_resets/u_host_sync``)
+     - RESET_B
+     - 4
+   * - func
+     - 60, 61
+     - test-mode bypass gate of each reset synchronizer (a NAND of rst_n and
+       test_mode), where test_mode held low ends the path
+     - A
+     - 2
+   * - func
+     - 60, 61
+     - bond pad cells on the four input nets (``IO_BOND_u_pad_*``)
+     - pad
+     - 4
+   * - func
+     - 60, 61
+     - antenna diodes on the three SPI nets inside their pads
+     - A
+     - 3
+   * - func
+     - 70, 71
+     - FIFO read registers ``pixel_code[7:0]``, ``pixel_motion`` and
+       ``pixel_first``, each fed from its bit of the eight FIFO words
+     - D
+     - 10
+   * - func
+     - 70, 71
+     - first stage of the write pointer synchronizer
+       (``u_fifo/u_write_pointer_sync``)
+     - D
+     - 4
+   * - func
+     - 70, 71
+     - first stage of the overflow toggle synchronizer (``u_overflow_sync``)
+     - D
+     - 1
+   * - func
+     - 70, 71
+     - first stage of the host running synchronizer (``u_host_reset_sync``)
+     - D
+     - 1
+   * - func
+     - 72, 73
+     - first stage of the read pointer synchronizer
+       (``u_fifo/u_read_pointer_sync``)
+     - D
+     - 4
+   * - func
+     - 72, 73
+     - both flops of the host_clk reset synchronizer, from the receiver reset
+       bit (and from rst_n, as under lines 60 and 61)
+     - RESET_B
+     - 2
+   * - shift
+     - 57, 58
+     - the FIFO read registers (10), the first stages of the write pointer
+       (4), overflow toggle (1) and host running (1) synchronizers, as in func
+     - D
+     - 16
+   * - shift
+     - 59, 60
+     - first stage of the read pointer synchronizer
+     - D
+     - 4
+
+Func gives 2 x (16 + 16 + 6) = 76 endpoints and shift 2 x (16 + 4) = 40. The
+two flops of the host_clk reset synchronizer lie under both the asynchronous
+input bound and the core_clk to host_clk bound, so func has 36 distinct pins
+and shift 20. Nine of the func endpoints are not registers. A bound from an
+input port ends at every pin that the port reaches and that has no onward
+arc, and at a gate that case analysis closes. The bond pads, the antenna
+diodes and the bypass gates therefore end bounded paths but carry no check of
+their own. In shift, test_mode held high keeps the receiver reset bit away
+from the host_clk reset synchronizer, so the core_clk to host_clk bound covers
+4 endpoints there against 6 in func.
+
+An OpenROAD session on the final database of the recorded run of 34607e6,
+reading each mode's constraints at the slow corner and matching each
+exception as sign-off does, listed exactly these endpoints, with 8 exceptions
+and 76 endpoints in func and 7 exceptions and 40 endpoints in shift. The ECO
+chip's final database from the same run gave the same lists.
+
 Floorplan and budgets
 ---------------------
 
