@@ -226,6 +226,9 @@ set block [ord::get_db_block]
 
 # far sinks of the tree nets, before the SRAM clock pins join the tree
 set split [split_far_clock_sinks 0.2 300 200]
+
+# the timer keeps the slews from before the split until told otherwise
+sta::delays_invalid
 lassign [worst_clock_pin_slew] worst where
 utl::info FLW 945 [format "%d far sink groups buffered; worst register clock-pin slew %.3f ns at %s" \
     $split $worst $where]
