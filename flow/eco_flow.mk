@@ -5,7 +5,7 @@ ECO_HOLD_MARGIN ?= 0.05
 eco_results := build/flow/results/ihp-sg13g2/quetta/$(ECO_VARIANT)
 eco_reports := build/flow/reports/ihp-sg13g2/quetta/$(ECO_VARIANT)
 eco_keys := build/flow/keys/$(ECO_VARIANT)
-eco_orfs := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(flow_config) \
+eco_orfs := $(orfs_launch) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(flow_config) \
     FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_THREADS)
 eco_start_sdc = $(dir $(ECO_START))6_final.sdc
 eco_start_spef = $(dir $(ECO_START))6_final.spef

@@ -8,7 +8,13 @@ flow_results := build/flow/results/ihp-sg13g2/quetta/$(FLOW_VARIANT)
 flow_reports := build/flow/reports/ihp-sg13g2/quetta/$(FLOW_VARIANT)
 flow_keys := build/flow/keys/$(FLOW_VARIANT)
 flow_checks := build/flow/checks/$(FLOW_VARIANT)
-orfs := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(flow_config) \
+
+# Global placement with timing repair deletes its buffers in an order that
+# follows heap addresses, so with address randomization two builds leave
+# different free slots in the database, and every later stage then walks the
+# same design in another order. The flow's tools run with randomization off.
+orfs_launch := setarch --addr-no-randomize
+orfs := $(orfs_launch) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(flow_config) \
     FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS)
 openroad_batch := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 flow_var = $(shell $(orfs) print-$(1) | sed -n 's/^$(1): //p')
@@ -68,7 +74,7 @@ floorplan: $(flow_results)/2_floorplan.odb
 
 # placement
 $(flow_keys)/global_place.key: $(flow_keys)/floorplan.key flow-force
-	$(call refresh_key,place,$(flow_keys)/floorplan.key flow/scan_stitch.tcl)
+	$(call refresh_key,place,$(flow_keys)/floorplan.key flow/scan_stitch.tcl $(orfs_launch))
 
 $(flow_results)/3_3_place_gp.odb: $(flow_keys)/global_place.key | $(flow_results)/2_floorplan.odb
 	$(orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
