@@ -19,7 +19,7 @@ orfs := $(orfs_launch) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFI
 openroad_batch := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 flow_var = $(shell $(orfs) print-$(1) | sed -n 's/^$(1): //p')
 
-.PHONY: synth floorplan global_place place cts global_route route eco final gds chip flow-ci \
+.PHONY: synth floorplan global_place place cts global_route route eco final gds chip flow-ci compare-builds \
     flow-image flow-image-routed check-ci check-ci-bad check-floorplan check-floorplan-bad check-duty-cycle \
     check-duty-cycle-bad check-clock-lead check-clock-lead-bad flow-faults flow-force signoff signoff-quetta
 
@@ -378,3 +378,9 @@ signoff:
 
 signoff-quetta: $(chip_gds)
 	$(call signoff_chip,quetta.toml,quetta,$(final_odb),$(flow_results)/scan_chains.txt,$(final_spef),design.json)
+
+# stage by stage comparison with another build of the same commit
+# (OTHER is that build's project folder)
+compare-builds:
+	test -d "$(OTHER)/$(flow_results)"
+	flow/compare_builds.sh $(flow_results) $(OTHER)/$(flow_results) build/flow/compare/$(FLOW_VARIANT)
