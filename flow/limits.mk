@@ -16,3 +16,11 @@ report-limits:
 	test $$(grep -c '^max \(slew\|capacitance\|fanout\)$$' $(LIMITS_REPORT)) -eq 3
 	test $$(grep -c '(MET)\|(VIOLATED)' $(LIMITS_REPORT)) -eq 3
 	cat $(LIMITS_REPORT)
+
+# register power of sign-off's workload run, free-running against gated
+# clocks, with the largest free-running groups (scripts/power_groups.py)
+POWER_RUN ?= build/signoff/quetta
+
+.PHONY: power-groups
+power-groups:
+	python3 scripts/power_groups.py $(POWER_RUN)
