@@ -260,6 +260,15 @@ instead, and the field completes in neither. The registers and resets runs
 have no case and print no digest, since they check the SPI port and rst_n
 during a run.
 
+The resets run also sets ``RX_RESET`` in test mode, where the receiver reset
+does not reach the host domain, and expects ``STATUS.RX_IN_RESET`` to stay
+high after the bit is cleared and to fall with the next rst_n. The orderings
+run reads ``STATUS`` 20, 55, 90, 125 and 160 cycles before the strobes of
+slots 1 to 5 of its green field, while each load is still active. The
+testbench retires each plane and strobe as soon as the panel check has passed
+its last cycle, which can come before a read frame ends, so it takes the
+expected ``STATUS`` at the read's 8th ``spi_sclk`` rising edge.
+
 The reset orderings light the equal-weight banks in different places of the
 field, so moving pixels take every ordering even without ordering writes.
 The gradient case gives ordering 3 reversed ranks, because seven equal ranks
@@ -601,6 +610,83 @@ unreadable line, on a run that the testbench lists but the folder lacks, and
 when no DIGEST line is found at all. ``make model-agree`` runs the testbench
 through ``signoff`` and then the comparison.
 
+Mutants that no test can show
+-----------------------------
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in
+control logic. Before the test-mode receiver reset was added to the resets
+run, six of them survived both the frozen bench and the ECO bench. One of
+them, ``quetta_receiver.sv`` line 115 with the term
+``host_reset_seen | (flush_armed & ~host_ready)`` stuck at 1, releases the
+receiver's core side when ``RX_RESET`` is cleared without the host side
+having been seen in reset. The resets run catches it, because in test mode
+``STATUS.RX_IN_RESET`` must stay high up to rst_n. The other five change no
+port in any case that the specification defines, for the reasons below,
+which come from the RTL. The numbers are those of the frozen run and then
+the ECO run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - 6 and 5, ``quetta_sync.sv`` line 12
+     - The first stage of the SPI port's ``spi_sclk`` synchronizer is never
+       reset.
+     - The stage keeps sampling ``spi_sclk`` during rst_n, so it differs
+       from the design only in the sample taken on the edge at which the
+       core domain leaves reset, and only for the next cycle. The
+       synchronized ``spi_cs_n`` reads low in that cycle, so the port may
+       count one more edge. With ``spi_cs_n`` high, as the specification
+       asks of a master until the reset has ended, the count is cleared in
+       the next cycle and the bit shifted in with it leaves the shift
+       register before any address or data bit is taken. With ``spi_cs_n``
+       low, the count differs only for an ``spi_sclk`` that falls within
+       one core cycle after the release, which the specification does not
+       place to the cycle for an asynchronous input.
+   * - 13 and 13, ``quetta_clock_gate.sv`` line 8
+     - The test enable of bank 7's capture clock gate is inverted, so the
+       gate is open in every functional cycle.
+     - The capture register then loads DOUT in every cycle. DOUT changes
+       only on a read, and every read is captured in the next cycle anyway,
+       except one cut off by rst_n or by a load abort. After such a read
+       the register's valid flag stays low, so the AND gate behind the
+       register holds the bank's read data at zero until the next load has
+       captured its own first word. In shift the gate would stay closed,
+       but at RTL the capture register has no scan path and the scan
+       outputs are tied low.
+   * - 27 and 27, ``quetta_sequencer.sv`` line 226 (257 with the ECO)
+     - ``lead_last[1]`` is cleared when a field completes instead of being
+       held.
+     - ``lead_last[1]`` is read only through ``strobe[1]``, which needs
+       ``lead_active[1]``. The completion that clears it clears
+       ``lead_active[1]`` too, and only a load command sets
+       ``lead_active[1]`` again, writing ``lead_last[1]`` in the same
+       cycle. The cleared value is never read.
+   * - 93 and 93, ``quetta_packer_lane.sv`` line 67
+     - Bank 5's write request is not masked by the receiver reset.
+     - A word that waits in bank 5's write register in the first cycle of a
+       receiver reset is still written, because its pending flag clears only
+       at the end of that cycle. The word goes to the incoming half, which
+       no load reads, and it completes no field, because the same reset
+       clears every bank's completion flag. A field that completes
+       afterwards has written all 960 words of that half from word 0
+       before the halves swap.
+   * - 105 and 105, ``quetta_bank_controller.sv`` line 54
+     - Bank 2's SRAM read enable register is never reset.
+     - When rst_n asserts while the read enable is high, the SRAM performs
+       one more read on the next clock edge. A read changes only DOUT, and
+       the same reset holds the capture enable low, so that DOUT is never
+       captured. The next load's first read replaces it.
+
+With the test-mode receiver reset in the resets run,
+``signoff run signoff/quetta.toml --only mutants`` caught 27 of 30 and 18 of
+20 mutants (543 s at ``-j 4``), and ``make eco-mutants`` caught 27 of 30 and
+18 of 20 on the ECO bench (602 s at ``-j 4``). In both runs the resets run
+caught the receiver's mutant and the five above survived.
+
 DC balancing (ECO)
 ------------------
 
@@ -726,8 +812,10 @@ Results
 
 ``make eco-bench`` passed 16 of 16 bench items, and ``make eco-model`` then
 passed its 62 unit tests and compared 240 digests and 233 loads of eight
-runs with ``AGREEMENT PASS`` (CI on a clean clone of 4c1a414). The loads of each field, one letter a slot
-(``f`` bit clear, ``t`` true, ``i`` inverted, ``a`` aborted, ``-`` not
+runs with ``AGREEMENT PASS``. In that ``make eco-bench``, on the bench patch
+with the dc_balance field 3 check held to one order, the runs took 49 s in
+all, 9 s over sign-off's 40 s note. The loads of each field, one letter a
+slot (``f`` bit clear, ``t`` true, ``i`` inverted, ``a`` aborted, ``-`` not
 loaded), were:
 
 .. list-table::
@@ -752,6 +840,11 @@ loaded), were:
      - 12
      - ffffffffffff
 
-In dc_balance the model also allows ``iffffttttfff`` for field 3, and the
-chip took the old value at that command. The six runs with the bit clear
-show every load as on the frozen chip.
+The model takes a command three or four cycles after the edge's cycle as
+either value, which for an edge in the middle of its cycle is one cycle
+wider than the specification, so in dc_balance it also allows
+``iffffttttfff`` for field 3. There the edge comes two and a half cycles
+before slot 1's command, the register update falls in the cycle after the
+command, and the specification gives the old value. The testbench accepts
+only ``iifffttttfff``, and the chip took the old value. The six runs with
+the bit clear show every load as on the frozen chip.

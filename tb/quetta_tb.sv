@@ -103,6 +103,7 @@ module quetta_tb;
 
     // registers as software sees them
     bit         rx_bit = 1'b0;
+    bit         rx_test_held = 1'b0;
     int         next_color = 0;
     bit [6:0]   irq_enable = '0;
     bit [2:0]   commit_bits = '0;
@@ -223,6 +224,7 @@ module quetta_tb;
 
     function automatic void reset_registers();
         rx_bit = 1'b0;
+        rx_test_held = 1'b0;
         next_color = 0;
         irq_enable = '0;
         commit_bits = '0;
@@ -546,6 +548,12 @@ module quetta_tb;
     int        spi_request_edges;
     bit [15:0] spi_response;
     bit        spi_response_valid;
+    longint    register_read_cycle = -1;
+
+    // STATUS is expected as the bench stood at the 8th rising edge of the read, because the plane and
+    // strobe records behind it are retired as the judge passes them, before the frame ends
+    bit [15:0] status_value;
+    bit [15:0] status_care;
 
     initial forever begin
         bit [23:0] frame;
@@ -578,8 +586,11 @@ module quetta_tb;
             else if (spi_miso !== 1'b0 && valid && model_on)
                 fail($sformatf("spi_miso high at rising edge %0d of a frame to 0x%02x", i + 1, spi_request_address));
             spi_sclk = 1'b1;
-            if (i == 7)
+            if (i == 7) begin
                 read_cycle = cycle;
+                register_read_cycle = cycle;
+                expected_status(cycle, status_value, status_care);
+            end
             if (i == 23 && !spi_request_read && valid)
                 register_written(spi_request_address, spi_request_data);
             #(25.0 * scale);
@@ -650,7 +661,12 @@ module quetta_tb;
                 fail($sformatf("read of 0x%02x during reset returned 0x%04x", address, data));
             return;
         end
-        expected_register(address, read_cycle, expected, care);
+        if (address == ADDR_STATUS) begin
+            expected = status_value;
+            care = status_care;
+        end else begin
+            expected_register(address, read_cycle, expected, care);
+        end
         if ((data & care) !== (expected & care))
             fail($sformatf("register 0x%02x read 0x%04x, expected 0x%04x (mask 0x%04x)", address, data, expected, care));
         if (address == ADDR_ERROR)
@@ -690,6 +706,9 @@ module quetta_tb;
             return;
         case (address)
             ADDR_CONTROL: begin
+                // in test mode the receiver reset never reaches the host domain, so the core side stays held until rst_n
+                if (data[0] && test_mode)
+                    rx_test_held = 1'b1;
                 if (data[0] && !rx_bit) begin
                     rx_bit = 1'b1;
                     rx_set_time = $realtime;
@@ -708,7 +727,7 @@ module quetta_tb;
             ADDR_NEXT_COLOR: begin
                 if (now - last_start_cycle < 60)
                     fail("bench: NEXT_COLOR written next to a field start");
-                if (data[1:0] != 2'd3 && !rx_bit)
+                if (data[1:0] != 2'd3 && !rx_bit && !rx_test_held)
                     next_color = data[1:0];
             end
             ADDR_ERROR: begin
@@ -806,20 +825,6 @@ module quetta_tb;
                 if (at - last_start_cycle < 80 || (at - rx_change_cycle < 20 && rx_bit))
                     care = 16'hFFFC;
             end
-            ADDR_STATUS: begin
-                value[1:0] = 2'(displayed_color_at(at));
-                value[2] = display_half;
-                value[3] = rx_bit;
-                value[4] = load_active_at(at + 3);
-                if (color_change_near(at - 4, at + 12))
-                    care[1:0] = 2'b00;
-                if (pending.size() > 0 || at - last_completion < 20)
-                    care[2] = 1'b0;
-                if (at - rx_change_cycle < 24)
-                    care[3] = 1'b0;
-                if (pending.size() > 0 || plane_edge_near(at - 4, at + 12))
-                    care[4] = 1'b0;
-            end
             ADDR_ERROR: begin
                 bit [6:0] certain = errors_certain(at - 4);
                 bit [6:0] possible = errors_possible();
@@ -849,6 +854,23 @@ module quetta_tb;
                 end
             end
         endcase
+    endfunction
+
+    function automatic void expected_status(input longint at, output bit [15:0] value, output bit [15:0] care);
+        value = '0;
+        care = 16'hFFFF;
+        value[1:0] = 2'(displayed_color_at(at));
+        value[2] = display_half;
+        value[3] = rx_bit | rx_test_held;
+        value[4] = load_active_at(at + 3);
+        if (color_change_near(at - 4, at + 12))
+            care[1:0] = 2'b00;
+        if (pending.size() > 0 || at - last_completion < 20)
+            care[2] = 1'b0;
+        if (at - rx_change_cycle < 24)
+            care[3] = 1'b0;
+        if (pending.size() > 0 || plane_edge_near(at - 4, at + 12))
+            care[4] = 1'b0;
     endfunction
 
     // reset value until a strobe after the last rst_n

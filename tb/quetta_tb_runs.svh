@@ -131,6 +131,36 @@
         join
     endtask
 
+    function automatic longint plane_command(int field, int slot);
+        foreach (planes[i])
+            if (planes[i].field == field && planes[i].slot == slot)
+                return planes[i].command;
+        return -1;
+    endfunction
+
+    // a register read whose 8th spi_sclk rising edge falls in a given cycle
+    task automatic check_in_cycle(longint at, bit [6:0] address);
+        real lead = 725.0 * spi_scale();
+        longint cycles = longint'($ceil(lead / core_period)) + 1;
+        if (at - cycles < cycle)
+            fail($sformatf("bench: cycle %0d is too close for a read", at));
+        wait_cycles(at - cycles - cycle);
+        #(real'(cycles) * core_period + core_period / 2.0 - lead);
+        reg_check(address);
+        if (register_read_cycle != at)
+            fail($sformatf("bench: read meant for cycle %0d came in cycle %0d", at, register_read_cycle));
+    endtask
+
+    // STATUS read a given number of cycles before the strobe of a shown field's slot
+    task automatic check_status_before_strobe(int field, int slot, int lead);
+        longint command = plane_command(field, slot);
+        while (command < 0) begin
+            wait_cycles(16);
+            command = plane_command(field, slot);
+        end
+        check_in_cycle(command + LOAD_LEAD - lead, ADDR_STATUS);
+    endtask
+
     task automatic report_figures();
         if (first_word_max < 0 || load_max < 0 || plane_max < 0) begin
             fail("no plane load measured at the panel pins");
@@ -233,6 +263,10 @@
             add_probe(40000, PROBE_CHECK, 7'(address), 16'h0000);
         add_fields(2);
         play();
+
+        // STATUS read while green loads near their strobes are still active
+        for (int s = 1; s < 6; s++)
+            check_status_before_strobe(1, s, 35 * s - 15);
         wait_display_done();
         expect_field_count(2, "orderings");
         expect_colors("RG", "orderings");
@@ -727,12 +761,21 @@
         reg_check(ADDR_IRQ_ENABLE);
         reg_write(ADDR_IRQ_ENABLE, 16'h0033);
         reg_check(ADDR_IRQ_ENABLE);
+
+        // a receiver reset in test mode keeps the core side held after RX_RESET is cleared, up to rst_n
+        reg_write(ADDR_CONTROL, 16'h0001);
+        reg_check(ADDR_STATUS);
+        reg_write(ADDR_CONTROL, 16'h0000);
+        wait_cycles(40);
+        reg_check(ADDR_STATUS);
+        reg_check(ADDR_CONTROL);
         fork
             pulse_reset(2.0 * core_period);
             #(1.0) test_mode = 1'b0;
         join
         wait_cycles(4);
         reg_check(ADDR_IRQ_ENABLE);
+        reg_check(ADDR_STATUS);
 
         // from a random state
         random_state();
