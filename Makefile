@@ -14,7 +14,7 @@ SIGNOFF_CORES ?= 8
 -include flow/handoff.mk
 -include flow/limits.mk
 
-.PHONY: help bench mutants coverage ci handoff
+.PHONY: help bench mutants coverage ci handoff extra-drc
 
 help:
 	@echo "make ci        checks run on every landing"
@@ -35,3 +35,15 @@ coverage:
 
 ci:
 	scripts/ci.sh
+
+# drc with the kit's extra rules, which release runs of over 10,000 cells leave
+# out; each configuration is its chip's with only [decks] changed
+signoff/%_extra_drc.toml: signoff/%.toml
+	{ echo "# generated from $< by make $@: only [decks] differs"; \
+	    sed 's/^extra_rules = false$$/extra_rules = true/' $<; } > $@.new
+	grep -q '^extra_rules = true$$' $@.new
+	mv $@.new $@
+
+extra-drc: signoff/quetta_extra_drc.toml signoff/quetta_eco_extra_drc.toml
+	signoff run signoff/quetta_extra_drc.toml --only drc -j $(SIGNOFF_CORES) --out build/signoff/quetta_extra_drc
+	signoff run signoff/quetta_eco_extra_drc.toml --only drc -j $(SIGNOFF_CORES) --out build/signoff/quetta_eco_extra_drc

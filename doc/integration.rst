@@ -363,9 +363,11 @@ TopMetal2 straps.
 What was not checked
 --------------------
 
-- The chip is not signed off. The misses of the whole run of fb39894
-  (electrical limits, clock-pin slew on four pins, 800 um window density)
-  stand in the README's status.
+- Sign-off's antenna check reads the antenna values of the technology and
+  cell LEF. It notes that the inputs of sg13g2_IOPadOut30mA,
+  sg13g2_IOPadOut16mA and bondpad_70x70 were "not checked, for want of
+  ANTENNAGATEAREA in the LEF", so the core nets that drive the output pads
+  and the nets to the bond pads have no antenna check.
 - Static IR drop covers VDD and VSS without the pads' own current. IOVDD and
   IOVSS, dynamic drop and the simultaneous switching of the 35 panel outputs
   were not analysed.

@@ -25,7 +25,7 @@ lead fix).
      - Cell area (um2)
      - Utilization
    * - :doc:`recorded_run` (frozen chip from an empty build folder, recorded run, 34607e6)
-     - make signoff-quetta with ``--record`` on the chip that make signoff built from an empty build folder: SIGNOFF PASS, 29 checks; every own check passes; strict antenna check 0 markers
+     - make signoff-quetta with ``--record`` on the chip that make signoff built from an empty build folder: SIGNOFF PASS, 29 checks; every own check passes
      - +0.297 func, +8.964 shift (slow)
      - 0 (no failing endpoint)
      - +0.145 (fast, both modes)
@@ -34,7 +34,7 @@ lead fix).
      - 972,137
      - 52.10% placed; 53.07% final
    * - :doc:`recorded_run` (ECO chip on it, recorded run, 34607e6)
-     - make signoff-eco with ``--record``: SIGNOFF PASS, 30 checks; every own check passes; strict antenna check 0 markers
+     - make signoff-eco with ``--record``: SIGNOFF PASS, 30 checks; every own check passes
      - +0.293 func, +8.964 shift (slow)
      - 0 (no failing endpoint)
      - +0.080 (fast, both modes)
@@ -42,13 +42,13 @@ lead fix).
      - 0 router violations, 0 DRC markers; LVS clean
      - 973,500
      - 53.08% final (52.10% placed)
-   * - :doc:`recorded_run` (strict antenna check of 0f672f6 on the recorded run's GDS and on release 1.1's)
-     - ``make check-antenna`` on each chip's sealed and filled GDS: 0 markers on all four, 31 rule categories read; ``make antenna-bad`` fails its bad layout with 12 markers
+   * - :doc:`recorded_run` (edited copy of the kit's antenna deck, 0f672f6, on the recorded run's GDS and on release 1.1's)
+     - a KLayout run outside sign-off, removed at release 1.2; not a check of the design, which sign-off's antenna check covers
      - not read
      - not read
      - not read
      - not read
-     - 0 antenna markers (strict copy of the kit's deck)
+     - 0 markers of the edited deck
      - not read
      - not read
    * - :doc:`rebuild` (frozen chip from an empty build folder, release 1.1, 74b75bd)
