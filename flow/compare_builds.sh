@@ -15,6 +15,10 @@ status=0
 compared=0
 bytes_differ=0
 for stage in $stages; do
+    if [ ! -f "$a/$stage.odb" ] && [ ! -f "$b/$stage.odb" ]; then
+        echo "$stage: built by neither"
+        continue
+    fi
     if [ ! -f "$a/$stage.odb" ] || [ ! -f "$b/$stage.odb" ]; then
         echo "$stage: missing in one build"
         status=1
