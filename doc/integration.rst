@@ -7,9 +7,12 @@ drives it. The ports, registers and their timing are listed in the
 Quetta-BPS interface specification, and the behaviour in the Quetta-BPS
 specification.
 
-Figures below name their run. "Whole run of fb39894" is the whole sign-off
-run on the routed chip of commit fb39894, and "hand-off of fb39894" is
-``make handoff`` on that chip's final database with that run's parasitics.
+Figures below name their run. The release 1.2 sign-off run is ``make
+signoff-quetta SIGNOFF_ARGS=--release`` on the frozen chip of release 1.2,
+which was built at commit 1853cc5 and signed off at 6583403 with SIGNOFF PASS.
+The same make runs the project's own checks of the chip (scan shift, duty
+cycle, clock lead). The release 1.2 hand-off is ``make handoff`` at 6583403 on
+that chip's final database, with the parasitics and reports of that run.
 
 Hand-off views
 --------------
@@ -72,11 +75,38 @@ reports in ``timing/`` do apply the driver, as sign-off does.
 
 The SPEF copies declare ``/`` as hierarchy divider, where sign-off's files
 declare ``|``. The names in them are the flat names of the netlist, which
-contain slashes, and a timer matches them to the netlist only under ``/``.
-For the hand-off of fb39894, ``quetta_chip.v`` and the slow and fast SPEF
-were read together into OpenSTA with the func constraints. Every SPEF name
-matched, and the worst setup and hold slack (+0.94 and +0.17 ns slow, +1.81
-and +0.04 ns fast) agree with sign-off's.
+contain slashes. With the slow files of release 1.2, OpenSTA 3.1 matched
+every name of sign-off's file to ``quetta_chip.v``, as it did for the copy,
+and OpenROAD 26Q2 annotated the same drivers of the final database from
+either file. Other timers were not tried.
+
+For the release 1.2 hand-off, ``quetta_chip.v`` and the slow and fast SPEF
+were read into OpenSTA 3.1 with the func constraints, one corner a session.
+Every SPEF name matched. The 279 drivers left without parasitics are those of
+the nets between the 59 ports and their pad cells and the open outputs of 220
+clock tree load cells, the same count as in the hand-off's own timing
+sessions. The worst slack agrees with the release 1.2 sign-off run to 0.1 ps.
+
+.. list-table:: Func mode, release 1.2 hand-off read into OpenSTA
+   :header-rows: 1
+
+   * - Corner
+     - Worst setup slack
+     - Worst hold slack
+     - Sign-off, setup and hold
+   * - slow
+     - +0.347 ns (SRAM address of bank 11)
+     - +0.293 ns (packer scan input of bank 5)
+     - +0.347 ns and +0.293 ns
+   * - fast
+     - +1.968 ns (panel_data[7])
+     - +0.138 ns (remapper line scan input)
+     - +1.968 ns and +0.138 ns
+
+Each corner must be timed in a session of its own. With both corners in one
+OpenSTA 3.1 session (``define_corners``, and likewise ``define_scene``), the
+slow corner timed the capture edge of panel_clk with the fast corner's clock
+delays and reported -3.694 ns of setup slack on panel_data[7].
 
 The SDC files switch to propagated clocks only when the Tcl variable
 ``clock_tree_built`` is 1, so it must be set before they are read against the
@@ -85,8 +115,7 @@ Clocks).
 
 ``make pad-list`` copies the pad list to ``runs/pad_list.csv``, which is
 committed. Its first line names the generator and the run. The committed copy
-is that of the hand-off of fb39894 and will be generated again from the
-frozen chip.
+is that of the release 1.2 hand-off.
 
 Supplies and pads
 -----------------
@@ -144,9 +173,10 @@ The bond pads are 70 x 70 um, with their centres 105 um inside the die edge.
 The south row keeps the bond order of the previous part, so its panel flex
 can be reused.
 
-Power on the workload is 57.65 mW at the typical corner, an estimate, since
-only the typical corner was analysed (whole run of fb39894). Static IR drop is
-0.75% (8.9 mV) on VDD and 0.61% (7.3 mV) on VSS (whole run of fb39894).
+Power on the workload is 57.75 mW at the typical corner, an estimate, since
+only the typical corner was analysed (release 1.2 sign-off run). Static IR
+drop is 0.75% (8.96 mV) on VDD and 0.61% (7.34 mV) on VSS (release 1.2
+sign-off run).
 
 Clocks
 ------
@@ -174,8 +204,8 @@ Every clock is timed with 0.3 ns of setup and 0.05 ns of hold uncertainty,
 which must cover the jitter of the clock sources. The constraints
 time core_clk at 50% duty cycle. The panel bus, whose setup and hold depend
 on the high time, was also timed at 45% and 55% high: the worst setup slack
-is +0.477 ns (slow, 45%) and the worst hold slack +2.421 ns (slow, 55%)
-(``make signoff`` of fb39894, on the flow's extraction).
+is +0.804 ns (slow, 45%) and the worst hold slack +2.190 ns (slow, 55%)
+(release 1.2 sign-off run, on the flow's extraction).
 
 Reset and start-up
 ------------------
@@ -207,7 +237,7 @@ every field.
 Board loads and port timing
 ---------------------------
 
-.. list-table:: Func mode at the pads, slack from the hand-off of fb39894
+.. list-table:: Func mode at the pads, slack from the release 1.2 hand-off
    :header-rows: 1
 
    * - Ports
@@ -220,14 +250,14 @@ Board loads and port timing
      - ``sg13g2_IOPadIn``
      - 
      - valid 8 ns before to 4 ns after host_clk rising
-     - +5.908 ns (slow, host_code[5])
-     - +3.429 ns (slow, host_code[0])
+     - +5.885 ns (slow, host_code[5])
+     - +3.424 ns (slow, host_code[0])
    * - panel_data, panel_start, panel_xfer
      - ``sg13g2_IOPadOut16mA``
      - 6 pF
      - 3.0 ns setup and 1.5 ns hold at the panel against panel_clk rising
-     - +0.942 ns (slow, panel_data[1])
-     - +2.973 ns (slow, panel_data[25])
+     - +1.274 ns (slow, panel_data[7])
+     - +2.760 ns (slow, panel_data[29])
    * - panel_clk
      - ``sg13g2_IOPadOut16mA``
      - 6 pF
@@ -238,13 +268,13 @@ Board loads and port timing
      - ``sg13g2_IOPadOut30mA``
      - 10 pF
      - valid within 12 ns of core_clk rising at its pad
-     - +1.622 ns (slow, spi_miso)
-     - +3.381 ns (fast, led_en[0])
+     - +0.911 ns (slow, spi_miso)
+     - +3.484 ns (fast, led_en[0])
    * - spi_sclk, spi_cs_n, spi_mosi, rst_n
      - ``sg13g2_IOPadIn``
      - 
      - asynchronous, into two-flop synchronizers
-     - +7.131 ns (slow, spi_mosi), against the one-period bound
+     - +7.196 ns (slow, spi_mosi), against the one-period bound
      - not timed
    * - test_mode, scan_en
      - ``sg13g2_IOPadIn``
@@ -298,11 +328,11 @@ flip-flop's reset directly.
 
 Chain 0 holds the 110 flip-flops of the host_clk domain, and chains 1 to 7
 hold 1,215 or 1,216 flip-flops of the core_clk domain each (chains of
-fb39894). The flow writes each chain's order to ``scan_chains.txt`` beside the
-final database. In shift, the worst slack at the tester's pins is +17.908 ns
-for setup (slow, host_code[5]) and +0.168 ns for hold (slow, spi_sclk)
-(hand-off of fb39894). The gate-level shift simulation passed 38,944 bits through the
-eight chains of the routed netlist (``make signoff`` of fb39894).
+release 1.2). The flow writes each chain's order to ``scan_chains.txt`` beside
+the final database. In shift, the worst slack at the tester's pins is +17.885
+ns for setup (slow, host_code[5]) and +0.144 ns for hold (slow, spi_sclk)
+(release 1.2 hand-off). The gate-level shift simulation passed 38,944 bits
+through the eight chains of the routed netlist (release 1.2 sign-off run).
 
 The SRAMs are disabled in shift (A_MEN low) and are on no chain, and their
 BIST port is tied off, so the arrays are tested only by functional patterns

@@ -764,7 +764,7 @@ with the delay bounds already applied. They are added up over the exceptions
 of both modes, so a crossing counts once for its bound and once for its hold
 cut, and case analysis adds no endpoint. The recorded run of 34607e6 gives 15
 exceptions and 116 excepted endpoints, for the frozen chip and for the ECO
-chip alike. Line numbers are those of the current constraint files. In the
+chip alike, and so does the frozen chip's release 1.2 run. Line numbers are those of the current constraint files. In the
 recorded run's func constraints the comment above the crossing bounds was two
 lines shorter and named neither the overflow toggle nor rst_n.
 
