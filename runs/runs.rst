@@ -5,12 +5,11 @@ One row for each flow run that decided something. Slack is in ns at the slow
 corner in func mode (5% derates, 0.3 ns setup and 0.05 ns hold uncertainty),
 with placement parasitics and ideal clocks unless the stage says otherwise.
 ``make flow-image`` draws ``placement.png`` from the placed database.
-The routed pictures are ``routed.png`` (frozen chip of the recorded run,
-built from an empty build folder at 34607e6), ``routed_eco.png`` (ECO chip of
-the recorded run) and ``routed_from_empty.png`` (frozen chip rebuilt from an empty
-build folder at 877f2bd, whose clock lead missed on bank 10) and
-``routed_lead_fix.png`` (that rebuild run again from the route ECO with the
-lead fix).
+The routed pictures are ``routed.png`` and ``routed_eco.png`` (the frozen and
+ECO chips of release 1.2, built from an empty build folder at 1853cc5),
+``routed_from_empty.png`` (frozen chip rebuilt from an empty build folder at
+877f2bd, whose clock lead missed on bank 10) and ``routed_lead_fix.png``
+(that rebuild run again from the route ECO with the lead fix).
 
 .. list-table::
    :header-rows: 1
@@ -24,6 +23,42 @@ lead fix).
      - DRC
      - Cell area (um2)
      - Utilization
+   * - :doc:`release_1_2` (frozen chip from an empty build folder, release 1.2, built at 1853cc5, signed off at 6583403)
+     - make signoff-quetta with ``--release``: SIGNOFF PASS, 29 checks; every own check passes
+     - +0.347 func, +8.956 shift (slow)
+     - 0 (no failing endpoint)
+     - +0.138 (fast, both modes)
+     - 0
+     - 0 router violations, 0 DRC markers; LVS clean
+     - 971,998
+     - 52.10% placed; 53.06% final
+   * - :doc:`release_1_2` (ECO chip on it, release 1.2)
+     - make signoff-eco with ``--release``: SIGNOFF PASS, 30 checks; every own check passes
+     - +0.342 func, +8.956 shift (slow)
+     - 0 (no failing endpoint)
+     - +0.079 (fast, both modes)
+     - 0
+     - 0 router violations, 0 DRC markers; LVS clean
+     - 973,360
+     - 53.08% final (52.10% placed)
+   * - :doc:`reproducible_build` (second build of 1853cc5 beside the release build)
+     - ``make chip eco-chip`` to both sealed GDS; ``make compare-builds``: same design in the same order at all 24 stages, same DEF, netlist and GDS content, 7 stage databases differ in bytes
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - same as the release build
+     - same as the release build
+   * - :doc:`extra_drc` (sign-off's drc with the kit's extra rules on the release 1.1 chips)
+     - ``--only drc`` with ``extra_rules = true``: neither run finished; 93 (frozen) and 91 (ECO) of the 272 extra rules ran
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 markers in every finished part (894 Pad.fR noted, as in every run)
+     - not read
+     - not read
    * - :doc:`recorded_run` (frozen chip from an empty build folder, recorded run, 34607e6)
      - make signoff-quetta with ``--record`` on the chip that make signoff built from an empty build folder: SIGNOFF PASS, 29 checks; every own check passes
      - +0.297 func, +8.964 shift (slow)
