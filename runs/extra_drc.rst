@@ -12,7 +12,9 @@ What was run
 
 Sign-off's drc check with the extra rules on the sealed and filled GDS of
 the release 1.1 chips (the build of 74b75bd and 6a581c9 in its own folder),
-both chips side by side, from 11:47 UTC on 25 December 2026, at ``-j 4``::
+both chips side by side (their layout is that of ``routed.png`` and
+``routed_eco.png`` but for the routing and the cells that routing and
+the route ECO add), from 11:47 UTC on 25 December 2026, at ``-j 4``::
 
     signoff run signoff/quetta_extra_drc.toml --only drc -j 4 --out build/signoff/quetta_extra_drc
     signoff run signoff/quetta_eco_extra_drc.toml --only drc -j 4 --out build/signoff/quetta_eco_extra_drc

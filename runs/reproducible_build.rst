@@ -75,8 +75,9 @@ Two builds of the same commit
 Two clean clones of 1853cc5, the commit that brought the fix, built the
 frozen chip side by side from empty build folders at 6 threads (``make chip
 eco-chip``, 12:15 to 14:08 UTC on 25 December 2026). The first clone is the
-release 1.2 build (``runs/release_1_2.rst``). ``make compare-builds`` on the
-two::
+release 1.2 build (``runs/release_1_2.rst``), whose chips ``routed.png`` and
+``routed_eco.png`` show; the second build's are the same. ``make
+compare-builds`` on the two::
 
     1_synth: same bytes
     ...

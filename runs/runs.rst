@@ -50,6 +50,24 @@ ECO chips of release 1.2, built from an empty build folder at 1853cc5),
      - not run
      - same as the release build
      - same as the release build
+   * - :doc:`reproducible_build` (global placement and resizer repeated on one placed database, 6 and 1 threads, address randomization on and off)
+     - ``3_3_place_gp`` and ``3_4_place_resized`` only: 2 outcomes in 2 placements with randomization on, 4 byte-identical placements with it off; the resizer repeats on a given database
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - same design as the recorded run
+     - not read
+   * - :doc:`release_1_2` (clock tree stage of the release 1.2 build cut short after FLW-0945, four variants)
+     - ``4_1_cts`` from ``3_place.odb``: the line's slew reads 0.730 ns as in the flow, 0.174 ns after a full timing update
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
    * - :doc:`extra_drc` (sign-off's drc with the kit's extra rules on the release 1.1 chips)
      - ``--only drc`` with ``extra_rules = true``: neither run finished; 93 (frozen) and 91 (ECO) of the 272 extra rules ran
      - not read

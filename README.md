@@ -35,6 +35,18 @@ both hand-off folders from the release chips, and the pad lists and
 only documents, reports and checks. Release records: `runs/release_1_2.rst`,
 and for releases 1.0 and 1.1 and the recorded run, `runs/runs.rst`.
 
+| Closed | Run |
+|---|---|
+| specification, interface, design review, reference model; RTL frozen at a8eb8bd | earlier releases (`runs/runs.rst`) |
+| testbench, mutants (27 of 30, 18 of 20 on both chips), coverage (100%), bench faults (STATUS read, dc_balance field 3) | release 1.2 runs |
+| timing exceptions listed with their endpoints (15, 116) | specification, section Clocks; release 1.2 runs |
+| both chips from an empty build folder with `--release`, every own check, hand-off views, pad lists | release 1.2 runs of 1853cc5 at 6583403 |
+| builds that repeat in design and outputs | `runs/reproducible_build.rst` |
+
+`signoff/pending` has no row, since no check of either release run and no
+own check fails. The open items below are runs not yet made or notes, not
+misses of a sign-off check.
+
 | Open item | State |
 |---|---|
 | `runs/signoff.csv` | still the recorded run of 34607e6; the release 1.2 figures are inside its 2% (the record check passed), and no `--record` run was made on the release 1.2 chips |
