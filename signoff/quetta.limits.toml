@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 58000
+cells = 29000
 
 [limits]
 ir_drop_pct = 3
