@@ -68,7 +68,7 @@ run.
 | plane out | 1,920 cycles | 1,920 | 1,920 | bench, workload run |
 | first word after load command | 8 cycles | 5 | 5 | bench, workload run |
 | last word and strobe | 1,940 cycles | 1,925 | 1,926 (bit set) | bench, workload run |
-| synthesized cells (estimate 29,000; bar 58,000) | 58,000 | 31,695 | 31,744 | `synth_cells` |
+| synthesized cells, buffers and ties aside (planned 29,000; bar 1.5 times that) | 43,500 | 29,470 (31,695 in all) | 29,500 (31,744 in all) | sign-off's lock and size runs at ae7e455 |
 | mutants caught, all and control | 85%, 70% | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | release runs |
 | coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | release runs |
 | core utilization at freeze | 52% | 52.10% placed (53.06% final) | frozen placement (53.08% final) | `check_floorplan.tcl` |
