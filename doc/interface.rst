@@ -261,9 +261,11 @@ Requests that meet
        the next completion of a field of that color with the commit bit set
    * - SPI write to a shadow entry of a color whose commit bit is set
      - ignored, ``LOCKED`` set
-   * - commit bit set in the cycle in which a field of that color completes
+   * - commit bit set in the cycle after the one in which a field of that
+       color completes
      - the copy uses the bit as it was before the write; the bit stays set
-       and the copy happens at the next completion of that color
+       and the copy happens at the next completion of that color (a bit set
+       in the completion cycle or earlier is copied at that completion)
    * - ``NEXT_COLOR`` write in the cycle of a field start
      - order free: the field takes either the old or the written color, and
        ``NEXT_COLOR`` then advances from the value the field took
@@ -276,7 +278,9 @@ Requests that meet
        ``STRETCH`` is set
    * - a field completes while a load of the previous field is in progress
      - the load is aborted without a strobe, the remaining slots are
-       dropped, ``CUT`` set
+       dropped, ``CUT`` set. A load whose strobe is due in the next cycle is
+       not aborted. When that is slot 11's strobe, nothing is cut and ``CUT``
+       is not set.
    * - receiver reset while pixels are in the FIFO or on the host bus
      - pixels in the FIFO and on the bus are discarded; the open field is
        abandoned; pixels are dropped until the next field start

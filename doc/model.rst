@@ -142,9 +142,8 @@ these rules:
   stretch that delayed it raises ``STRETCH``. A command due in ``C + 1`` or
   later is dropped and raises nothing.
 - A strobe due in ``C + 1`` is issued and its load is not aborted. When it is
-  slot 11's strobe, the field still completed before it, so ``CUT`` is set
-  even though all its planes are shown. A slot 11 strobe due in ``C`` itself
-  is not cut, so the ``L + 2`` term of the fit rule is exact.
+  slot 11's strobe, every plane of the field is shown and ``CUT`` is not set,
+  so the ``L + 1`` term of the fit rule is exact.
 
 Stimulus and digest
 -------------------
@@ -515,7 +514,7 @@ The cycle of the next completion decides how the field ends:
      - ``STRETCH``, ``CUT``
    * - 7,048
      - slot 2's strobe in 7,049 is issued and its LED is on up to 7,749
-     - ``STRETCH``, ``CUT``
+     - ``STRETCH``
    * - 7,049
      - every slot is shown
      - ``STRETCH``

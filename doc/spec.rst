@@ -70,7 +70,10 @@ The receiver writes each pixel, with its field-start flag, into the FIFO. The
 core reads at most one pixel per core_clk cycle and never stalls, so the FIFO
 fills only when the core clock is slower than the host clock or the core side
 is held in reset. A pixel that arrives while the FIFO is full is dropped and
-sets ``OVERFLOW``.
+sets ``OVERFLOW``, unless the receiver reset holds the core side, which only
+test mode allows. A pixel is written into the FIFO on the host_clk rising
+edge after the one that samples it, so host_clk must give one more rising
+edge after a field's last pixel for the field to complete.
 
 Field framing
 ~~~~~~~~~~~~~
@@ -167,9 +170,11 @@ half) is written. Reads have priority. A load reads at most every other
 cycle, so a write waits at most one cycle, and the next word of the same bank
 is at least 64 pixels later.
 
-A field is complete when word 959 has been written in all twelve banks. The
-halves then swap: the incoming half becomes the displayed half. After rst_n
-half 0 is displayed and the first field is written into half 1.
+A field is complete when word 959 has been written in all twelve banks. A
+field completes one host_clk period plus at most 12 core_clk cycles after the
+host_clk edge that samples its last pixel. The halves then swap: the incoming
+half becomes the displayed half. After rst_n half 0 is displayed and the first
+field is written into half 1.
 
 Color
 -----
@@ -194,15 +199,15 @@ Slot tables
 Each color has a table of twelve slots. Slot ``s`` holds a bank (4 bits), a
 length ``LENGTH`` (12 bits, in units of 16 core cycles) and an LED on-time
 ``ONTIME`` (16 bits, in core cycles). A bank number of 12 to 15 selects no
-bank, and its plane is all zeros. Software writes shadow copies of the
-tables. Each color has its own commit bit in ``COMMIT``. A color starts when a field
+bank, and its plane is all zeros. Software writes shadow copies of the tables.
+Each color has its own commit bit in ``COMMIT``. A color starts when a field
 of that color completes, which is when its display begins. When a field of
-color ``c`` completes and commit bit ``c`` is set, the shadow table of ``c`` is
-copied into use and the bit is cleared in the same cycle. A table in use
-changes only there, so the slots of one field always come from one table. A
-write to a shadow entry of color ``c`` while commit bit ``c`` is set is ignored
-and sets ``LOCKED``, so a table cannot change between its commit and its
-copy.
+color ``c`` completes and commit bit ``c`` is set, the shadow table of ``c``
+is copied into use and the bit is cleared in the cycle after the completion. A
+table in use changes only there, so the slots of one field always come from
+one table. A write to a shadow entry of color ``c`` while commit bit ``c`` is
+set is ignored and sets ``LOCKED``, so a table cannot change between its
+commit and its copy.
 
 Loads and strobes
 ~~~~~~~~~~~~~~~~~
@@ -232,16 +237,17 @@ transfer strobe, even one held for two cycles. The schedule of a field is:
 
 A field's last slot ends at the next field's first strobe, so the display
 follows the host's field rate. At 60 Hz a field lasts 500,000 core cycles.
-Both fields' first strobes come ``L + 2`` cycles after their completion, so
-a table fits a field period ``P`` when
+Both fields' first strobes come ``L + 2`` cycles after their completion, and
+slot 11's strobe may come in the cycle after the next completion, so a table
+fits a field period ``P`` when
 
-``E_0 + ... + E_10 + max(ONTIME_11, L + 2) <= P``.
+``E_0 + ... + E_10 + max(ONTIME_11, L + 1) <= P``.
 
 A longer table cuts every field. With one weight unit at 1,900 cycles of
 on-time and every slot at least 1,922 long, a full-scale table fills about
 486,500 cycles.
 
-If a field completes before the previous field has issued its slot 11
+If a field completes two or more cycles before the previous field's slot 11
 strobe, the previous field is cut: its remaining slots are dropped, a load in
 progress (between its command and its strobe) is aborted, and ``CUT`` is set.
 An aborted load issues no further reads and no strobe. Up to four words of
@@ -566,16 +572,19 @@ core cycles after the synchronized edge.
 
 A frame starts when ``spi_cs_n`` falls and holds 24 bits, most significant
 first: a command byte (bit 7 high for a read, bits 6 to 0 the register
-address) and 16 data bits. In a write frame the data bits come on
-``spi_mosi`` and the register is written after the 24th rising edge, within
-four core cycles. In a read frame the register is read after the 8th rising
-edge, and ``spi_miso`` carries data bits 15 to 0. ``spi_miso`` changes on the
-third rising edge of core_clk after each rising edge of ``spi_sclk`` (between
-22.2 ns and 33.3 ns after it, plus the output path), so the master samples
-each data bit on the rising edge that follows. Outside the data bits of a
-read, ``spi_miso`` is low. A frame that ends before its 24th rising edge
-writes nothing. Rising edges after the 24th are ignored until ``spi_cs_n``
-rises.
+address) and 16 data bits. In a write frame the data bits come on ``spi_mosi``
+and the register is written on a core_clk rising edge 3 to 4 core cycles after
+the 24th ``spi_sclk`` rising edge at the pins, plus the pad delay. In a read
+frame the register is read on a core_clk rising edge 3 to 4 core cycles after
+the 8th ``spi_sclk`` rising edge at the pins, plus the pad delay, and
+``spi_miso`` carries data bits 15 to 0. A write is made in the cycle before
+the core_clk edge on which the register takes the new value, and a rule that
+names the cycle of a write means that cycle. ``spi_miso`` changes on the third
+rising edge of core_clk after each rising edge of ``spi_sclk`` (between 22.2
+ns and 33.3 ns after it, plus the output path), so the master samples each
+data bit on the rising edge that follows. Outside the data bits of a read,
+``spi_miso`` is low. A frame that ends before its 24th rising edge writes
+nothing. Rising edges after the 24th are ignored until ``spi_cs_n`` rises.
 
 .. list-table:: SPI timing (spi_sclk at most 10 MHz)
    :header-rows: 1
@@ -601,7 +610,11 @@ Errors and interrupt
 Each error sets a sticky bit in ``ERROR``, which software clears by writing 1
 to it. An error in the same cycle as its clear leaves the bit set. ``irq`` is
 high while any bit of ``ERROR`` is set whose bit in ``IRQ_ENABLE`` is set, one
-cycle after the bit changes.
+cycle after the bit changes. ``STRETCH`` is set in the cycle of the load
+command that the stretch delays, ``CUT`` in the cycle after the completion,
+``LOCKED`` in the cycle of the refused write, and a pixel's error within one
+host_clk period and 4 core_clk cycles after the host_clk edge that samples
+the pixel.
 
 .. list-table::
    :header-rows: 1
@@ -626,7 +639,8 @@ cycle after the bit changes.
      - a slot shorter than 1,922 cycles is stretched
    * - 5
      - CUT
-     - a field completes before the previous field's slot 11 strobe
+     - a field completes two or more cycles before the previous field's slot
+       11 strobe
    * - 6
      - LOCKED
      - a shadow table write is ignored because the color's commit bit is set
@@ -691,20 +705,21 @@ Test mode and scan
 
 With ``test_mode`` high, every asynchronous reset comes from the rst_n pad
 alone and the reset synchronizers are bypassed, so no register can pulse a
-reset while patterns shift. ``scan_en`` selects shift. In shift, the SRAMs are
-disabled (MEN low), the capture clock gates are opened by their test enable,
-and ``panel_data[k]`` carries scan output ``k`` while ``host_code[k]`` is scan
-input ``k`` (``k = 0`` to 7). Each scan input reaches its chain's first flop
-through an AND gate with ``scan_en``, so the host bus drives no scan data pin
-in functional mode. Chain 0 holds the host_clk domain and chains 1 to
-7 the core_clk domain. The shift clock is 25 MHz on core_clk and host_clk,
-both from one tester edge. The tester drives its inputs between 2 ns and 20 ns
-after that edge and samples the outputs 10 ns before the next one. It holds
-rst_n high while patterns shift, and asserts or releases it only with both
-clocks stopped, so the shift timing has no reset path.
-Because the receiver reset does not reach the host domain in test mode, a
-receiver reset set there keeps the core side held (``RX_IN_RESET`` high) until
-rst_n.
+reset while patterns shift. With ``scan_en`` low, test mode works as
+functional mode apart from the resets described here. ``scan_en`` selects
+shift. In shift, the SRAMs are disabled (MEN low), the capture clock gates are
+opened by their test enable, and ``panel_data[k]`` carries scan output ``k``
+while ``host_code[k]`` is scan input ``k`` (``k = 0`` to 7). Each scan input
+reaches its chain's first flop through an AND gate with ``scan_en``, so the
+host bus drives no scan data pin in functional mode. Chain 0 holds the
+host_clk domain and chains 1 to 7 the core_clk domain. The shift clock is 25
+MHz on core_clk and host_clk, both from one tester edge. The tester drives its
+inputs between 2 ns and 20 ns after that edge and samples the outputs 10 ns
+before the next one. It holds rst_n high while patterns shift, and asserts or
+releases it only with both clocks stopped, so the shift timing has no reset
+path. Because the receiver reset does not reach the host domain in test mode,
+a receiver reset set there keeps the core side held (``RX_IN_RESET`` high)
+until rst_n.
 
 Clocks
 ------

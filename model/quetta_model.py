@@ -191,10 +191,10 @@ def schedule(table, completion, next_completion):
             errors.append((next_command, "STRETCH", slot))
         command = next_command
 
-    # a slot 11 strobe due in the cycle after the next completion still goes out, but the field counts as cut
+    # a slot 11 strobe due in the cycle after the next completion still goes out, and the field is not cut
     last = loads[-1] if loads else None
     cut = next_completion is not None and (last is None or last["slot"] != len(table) - 1
-                                           or last["strobe"] > next_completion)
+                                           or last["strobe"] > next_completion + 1)
     if cut:
         errors.append((next_completion, "CUT", None))
         for load in loads:

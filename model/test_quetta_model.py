@@ -159,10 +159,10 @@ class SlotSchedule(unittest.TestCase):
 
     def test_last_strobe_after_completion(self):
         loads, leds, errors, cut = q.schedule(self.table, 0, 7048)
-        self.assertTrue(cut)
+        self.assertFalse(cut)
         self.assertEqual([load["aborted"] for load in loads], [False, False, False])
         self.assertEqual(leds[-1], (7049, 7749, 2))
-        self.assertEqual(errors, [(5124, "STRETCH", 1), (7048, "CUT", None)])
+        self.assertEqual(errors, [(5124, "STRETCH", 1)])
 
     def test_strobe_after_completion_is_issued(self):
         loads, leds, errors, cut = q.schedule(self.table, 0, 5126)
@@ -191,7 +191,7 @@ class SlotSchedule(unittest.TestCase):
         lengths = [121, 238, 475, 950, 1900] + [3800] * 7
         ontimes = [1900 * weight for weight in (1, 2, 4, 8, 16)] + [60800] * 7
         table = [(slot, lengths[slot], ontimes[slot]) for slot in range(q.SLOTS)]
-        limit = sum(q.effective_length(length) for length in lengths[:11]) + max(ontimes[11], q.LOAD_CYCLES + 2)
+        limit = sum(q.effective_length(length) for length in lengths[:11]) + max(ontimes[11], q.LOAD_CYCLES + 1)
         self.assertEqual(limit, 484544)
         for period, last in ((limit, 60800), (limit - 1, 60799)):
             loads, leds, errors, cut = q.schedule(table, 0, period)
@@ -202,7 +202,7 @@ class SlotSchedule(unittest.TestCase):
 
     def test_short_last_on_time_needs_one_load(self):
         table = [(slot, 121, 100) for slot in range(q.SLOTS)]
-        limit = 11 * 1936 + q.LOAD_CYCLES + 2
+        limit = 11 * 1936 + q.LOAD_CYCLES + 1
         self.assertFalse(q.schedule(table, 0, limit)[3])
         self.assertTrue(q.schedule(table, 0, limit - 1)[3])
 
