@@ -276,8 +276,9 @@ was not checked.
 What failed or was not run
 --------------------------
 
-- No ``--record`` run was made on the release 1.2 chips, so
-  ``runs/signoff.csv`` still holds the recorded run of 34607e6.
+- No ``--record`` run was made in the release build. The release 1.2 chips
+  were built again on a second machine and recorded there
+  (``runs/recorded_run_1_2.rst``).
 - The kit's extra DRC rules ran only in part, on the release 1.1 chips
   (``runs/extra_drc.rst``).
 - The clock tree stage's FLW-0945 line still prints 0.730 ns, the worst

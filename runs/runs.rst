@@ -23,6 +23,24 @@ ECO chips of release 1.2, built from an empty build folder at 1853cc5),
      - DRC
      - Cell area (um2)
      - Utilization
+   * - :doc:`recorded_run_1_2` (frozen chip from an empty build folder on a second machine, built at ae7e455, recorded at e250dd8)
+     - make signoff-quetta with ``--record``: SIGNOFF PASS, 29 checks; every own check passes; ``runs/signoff.csv`` renewed
+     - +0.347 func, +8.956 shift (slow)
+     - 0 (no failing endpoint)
+     - +0.138 (fast, both modes)
+     - 0
+     - 0 router violations, 0 DRC markers; LVS clean
+     - 971,998
+     - 52.10% placed; 53.06% final
+   * - :doc:`recorded_run_1_2` (ECO chip on it)
+     - make signoff-eco with ``--record``: SIGNOFF PASS, 30 checks; every own check passes; ``runs/signoff.csv`` renewed
+     - +0.342 func, +8.956 shift (slow)
+     - 0 (no failing endpoint)
+     - +0.079 (fast, both modes)
+     - 0
+     - 0 router violations, 0 DRC markers; LVS clean
+     - 973,360
+     - 53.08% final (52.10% placed)
    * - :doc:`release_1_2` (frozen chip from an empty build folder, release 1.2, built at 1853cc5, signed off at 6583403)
      - make signoff-quetta with ``--release``: SIGNOFF PASS, 29 checks; every own check passes
      - +0.347 func, +8.956 shift (slow)

@@ -35,13 +35,24 @@ both hand-off folders from the release chips, and the pad lists and
 only documents, reports and checks. Release records: `runs/release_1_2.rst`,
 and for releases 1.0 and 1.1 and the recorded run, `runs/runs.rst`.
 
+On a second machine, whose build folder was empty, `make chip eco-chip` at
+ae7e455 (the stage inputs of 1853cc5) gave both chips again, and `make
+signoff-quetta` and `make signoff-eco` with `SIGNOFF_ARGS=--record` at
+e250dd8 gave SIGNOFF PASS with 29 and 30 checks, every own check passing and
+every figure equal to the release runs'. `runs/signoff.csv` comes from those
+two runs (`runs/recorded_run_1_2.rst`). The pad lists and hand-off summary of
+that build equal the committed ones.
+
 | Closed | Run |
 |---|---|
 | specification, interface, design review, reference model; RTL frozen at a8eb8bd | earlier releases (`runs/runs.rst`) |
 | testbench, mutants (27 of 30, 18 of 20 on both chips), coverage (100%), bench faults (STATUS read, dc_balance field 3) | release 1.2 runs |
 | timing exceptions listed with their endpoints (15, 116) | specification, section Clocks; release 1.2 runs |
 | both chips from an empty build folder with `--release`, every own check, hand-off views, pad lists | release 1.2 runs of 1853cc5 at 6583403 |
-| builds that repeat in design and outputs | `runs/reproducible_build.rst` |
+| builds that repeat in design and outputs | `runs/reproducible_build.rst`; the same figures from a build on a second machine (`runs/recorded_run_1_2.rst`) |
+| `runs/signoff.csv` renewed from the release 1.2 chips | `--record` runs at e250dd8 of the build of ae7e455 |
+| planned cells 29,000 in the locked limits, size bar 43,500 | sign-off's lock and size runs at ae7e455, and the `--record` runs |
+| documents state the CUT and commit boundaries, OVERFLOW under a receiver reset in test mode, the cycle of a register access and of each error, and the completion after the last pixel | specification, interface specification and reference model at e250dd8; `make model` |
 
 `signoff/pending` has no row, since no check of either release run and no
 own check fails. The open items below are runs not yet made or notes, not
@@ -49,11 +60,10 @@ misses of a sign-off check.
 
 | Open item | State |
 |---|---|
-| `runs/signoff.csv` | still the recorded run of 34607e6; the release 1.2 figures are inside its 2% (the record check passed), and no `--record` run was made on the release 1.2 chips |
-| the kit's extra DRC rules | 93 of 272 ran on the frozen release 1.1 chip and 91 on the ECO chip, with no marker; the 179 front-end rules (and on the ECO chip two latch-up rules) did not finish, and none ran on the release 1.2 chips (`runs/extra_drc.rst`) |
+| the kit's extra DRC rules | 93 of 272 ran on the frozen release 1.1 chip and 91 on the ECO chip, with no marker; the 179 front-end rules (and on the ECO chip two latch-up rules) did not finish, and none ran on the release 1.2 chips (`runs/extra_drc.rst`); the run needs the machine to itself for over 3 hours |
 | FLW-0945 | the clock tree stage's line still prints the worst clock-pin slew from before its split buffers (0.730 ns in release 1.2); invalidating the timer's delays did not refresh it, a full timing update does, and it waits for the next flow change |
 | a `NEXT_COLOR` write in a field start's own cycle | the interface specification gives two outcomes; the ECO bench accepts those and a third (the old color with `NEXT_COLOR` at the written value) for any write up to 60 cycles after the start pixel, since the pins do not show the core's start cycle (design review E6) |
-| ECO bench time | 51.4 s in the ECO chip's release run (49 s in `make eco-bench`), over sign-off's 40 s note; the frozen bench takes 27.0 s |
+| ECO bench time | 51.4 s in the ECO chip's release run and 60 s in its `--record` run beside other work (49 s in `make eco-bench`), over sign-off's 40 s note; the frozen bench takes 27.0 s |
 | SRAM clock lead | bank 10 at 0.903 ns, 0.103 ns inside the 0.8 ns edge, with its only delay buffer on the tap's long wire |
 | bit-identical databases | the same design in the same order at every stage, but 7 stage databases of each build differ in bytes outside the design, cause not traced |
 
@@ -92,7 +102,7 @@ run.
 | timing exceptions | a reason each | 15 exceptions, 116 excepted endpoints | 15 exceptions, 116 excepted endpoints | release runs; listed in the specification, section Clocks |
 | sign-off time and peak memory, -j 6 | | 62 min, 28.8 GB | 52 min, 29.8 GB | release runs |
 | whole build from an empty build folder | | 1 h 53 min to the sealed GDS at 6 threads, beside a second build | ECO flow 28 min after the frozen chip | release 1.2 build |
-| CI time | 20 minutes | 17.0 minutes (1,020 s, 11 passed, 0 failed) | | clean clone of f04b396, empty build folder and home, beside the ECO chip's hand-off and a flow run |
+| CI time | 20 minutes | 20.7 minutes (1,239 s, 11 passed, 0 failed) | | clean clone of e250dd8, empty build folder and home, beside a whole flow build at 6 threads (17.0 minutes at f04b396) |
 
 The kit's SRAM has its fast view characterized at -55 C, while the standard
 cells' fast corner is at -40 C. Sign-off's fast corner (fast_1p32V_m40C)
@@ -148,5 +158,5 @@ Python 3 from the distribution.
 - `doc/integration.rst`: integration notes
 - `doc/model.rst`: the reference model, the testbench's checks and the mutants no test can show
 - `eco/README.rst`: the DC-balancing ECO's patches
-- `runs/runs.rst`: the table of runs with a record of each, among them `runs/release_1_2.rst`, `runs/reproducible_build.rst` and `runs/extra_drc.rst`
+- `runs/runs.rst`: the table of runs with a record of each, among them `runs/release_1_2.rst`, `runs/recorded_run_1_2.rst`, `runs/reproducible_build.rst` and `runs/extra_drc.rst`
 - `runs/pad_list.csv`, `runs/pad_list_eco.csv`, `runs/handoff_summary.csv`: generated by `flow/pad_list.tcl` and `flow/handoff_summary.py` from the release 1.2 hand-off
