@@ -26,6 +26,17 @@ What was run
 4. ``make build/handoff/quetta/SHA256SUMS`` and the same for the ECO chip,
    whose pad lists and worst port slacks were compared with the committed
    ones.
+5. ``flow/routed_image.py`` on both chips' ``6_final.gds``, into a folder
+   outside the project, compared with ``runs/routed.png`` and
+   ``runs/routed_eco.png``.
+
+Before the build, at ae7e455, ``signoff run signoff/quetta.toml --only
+lock,size`` passed (2 and 2 items), as did ``--only lock`` for
+``signoff/quetta_eco.toml`` (1 item) and, in a clone that had synthesized the
+patched RTL with ``make eco-synth``, ``--only size`` for it (2 items)::
+
+    29470 cells (at most 43500), buffers and ties aside; 29000 planned
+    29500 cells (at most 43500), buffers and ties aside; 29000 planned
 
 Steps 2 and 3 rebuilt nothing. The lock check ran in the project's home and
 passed in both runs.
@@ -121,7 +132,8 @@ The record moved from the recorded run of 34607e6 as follows:
 The other figures of ``runs/signoff.csv`` kept their values. Both chips'
 pad lists and every row of the hand-off summary equal the committed ones of
 the release 1.2 hand-off, apart from the generators' header lines, which
-name the commit.
+name the commit. Both layout pictures drawn from this build are
+byte-identical to the committed ones, which therefore show these chips.
 
 What was not run
 ----------------

@@ -6,7 +6,8 @@ corner in func mode (5% derates, 0.3 ns setup and 0.05 ns hold uncertainty),
 with placement parasitics and ideal clocks unless the stage says otherwise.
 ``make flow-image`` draws ``placement.png`` from the placed database.
 The routed pictures are ``routed.png`` and ``routed_eco.png`` (the frozen and
-ECO chips of release 1.2, built from an empty build folder at 1853cc5),
+ECO chips of release 1.2, built from an empty build folder at 1853cc5, and
+byte for byte the pictures of the build of ae7e455 on a second machine),
 ``routed_from_empty.png`` (frozen chip rebuilt from an empty build folder at
 877f2bd, whose clock lead missed on bank 10) and ``routed_lead_fix.png``
 (that rebuild run again from the route ECO with the lead fix).
@@ -23,6 +24,15 @@ ECO chips of release 1.2, built from an empty build folder at 1853cc5),
      - DRC
      - Cell area (um2)
      - Utilization
+   * - :doc:`recorded_run_1_2` (sign-off's lock and size checks at ae7e455, planned cells 29,000)
+     - ``--only lock,size`` on both configurations: pass; 29,470 and 29,500 cells against the bar of 43,500
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
    * - :doc:`recorded_run_1_2` (frozen chip from an empty build folder on a second machine, built at ae7e455, recorded at e250dd8)
      - make signoff-quetta with ``--record``: SIGNOFF PASS, 29 checks; every own check passes; ``runs/signoff.csv`` renewed
      - +0.347 func, +8.956 shift (slow)

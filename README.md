@@ -71,7 +71,10 @@ misses of a sign-off check.
 
 Figures of the release 1.2 runs (`runs/release_1_2.rst`): the chips built
 at 1853cc5 and signed off at 6583403, unless the last column names another
-run.
+run. The `--record` runs of the build of ae7e455, signed off at e250dd8
+(`runs/recorded_run_1_2.rst`), gave the same figures, apart from sign-off's
+time and peak memory (73 and 66 minutes, 28.9 and 29.6 GB) and the ECO bench
+time.
 
 | Target | Limit | Frozen | ECO | Run |
 |---|---|---|---|---|
