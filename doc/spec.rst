@@ -171,10 +171,10 @@ cycle, so a write waits at most one cycle, and the next word of the same bank
 is at least 64 pixels later.
 
 A field is complete when word 959 has been written in all twelve banks. A
-field completes one host_clk period plus at most 12 core_clk cycles after the
-host_clk edge that samples its last pixel. The halves then swap: the incoming
-half becomes the displayed half. After rst_n half 0 is displayed and the first
-field is written into half 1.
+field completes in a cycle that begins at most one host_clk period plus 12
+core_clk cycles after the host_clk edge that samples its last pixel. The
+halves then swap: the incoming half becomes the displayed half. After rst_n
+half 0 is displayed and the first field is written into half 1.
 
 Color
 -----
@@ -612,9 +612,9 @@ to it. An error in the same cycle as its clear leaves the bit set. ``irq`` is
 high while any bit of ``ERROR`` is set whose bit in ``IRQ_ENABLE`` is set, one
 cycle after the bit changes. ``STRETCH`` is set in the cycle of the load
 command that the stretch delays, ``CUT`` in the cycle after the completion,
-``LOCKED`` in the cycle of the refused write, and a pixel's error within one
-host_clk period and 4 core_clk cycles after the host_clk edge that samples
-the pixel.
+``LOCKED`` in the cycle of the refused write, and a pixel's error in a cycle
+that begins at most one host_clk period plus 4 core_clk cycles after the
+host_clk edge that samples the pixel.
 
 .. list-table::
    :header-rows: 1
