@@ -24,6 +24,15 @@ byte for byte the pictures of the build of ae7e455 on a second machine),
      - DRC
      - Cell area (um2)
      - Utilization
+   * - :doc:`extra_drc` (sign-off's drc with the kit's extra rules on both chips of the build of ae7e455, the ``--record`` runs' GDS files)
+     - ``--only drc`` with ``extra_rules = true``: drc PASS on both chips, 863 KLayout rules with density, all 272 extra rules among them
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 markers on both chips (894 Pad.fR noted, as in every run)
+     - not read
+     - not read
    * - :doc:`recorded_run_1_2` (sign-off's lock and size checks at ae7e455, planned cells 29,000)
      - ``--only lock,size`` on both configurations: pass; 29,470 and 29,500 cells against the bar of 43,500
      - not read

@@ -53,6 +53,8 @@ that build equal the committed ones.
 | `runs/signoff.csv` renewed from the release 1.2 chips | `--record` runs at e250dd8 of the build of ae7e455 |
 | planned cells 29,000 in the locked limits, size bar 43,500 | sign-off's lock and size runs at ae7e455, and the `--record` runs |
 | documents state the CUT and commit boundaries, OVERFLOW under a receiver reset in test mode, the cycle of a register access and of each error, and the completion after the last pixel | specification, interface specification and reference model at e250dd8; `make model` |
+| the completion and pixel-error bounds after a host_clk edge bound the start of the cycle | specification at ea5270f |
+| the kit's extra DRC rules, all 272, on both chips: 0 markers | `make extra-drc`'s two runs on the GDS files of the `--record` runs (`runs/extra_drc.rst`) |
 
 `signoff/pending` has no row, since no check of either release run and no
 own check fails. The open items below are runs not yet made or notes, not
@@ -60,7 +62,6 @@ misses of a sign-off check.
 
 | Open item | State |
 |---|---|
-| the kit's extra DRC rules | 93 of 272 ran on the frozen release 1.1 chip and 91 on the ECO chip, with no marker; the 179 front-end rules (and on the ECO chip two latch-up rules) did not finish, and none ran on the release 1.2 chips (`runs/extra_drc.rst`); the run needs the machine to itself for over 3 hours |
 | FLW-0945 | the clock tree stage's line still prints the worst clock-pin slew from before its split buffers (0.730 ns in release 1.2); invalidating the timer's delays did not refresh it, a full timing update does, and it waits for the next flow change |
 | a `NEXT_COLOR` write in a field start's own cycle | the interface specification gives two outcomes; the ECO bench accepts those and a third (the old color with `NEXT_COLOR` at the written value) for any write up to 60 cycles after the start pixel, since the pins do not show the core's start cycle (design review E6) |
 | ECO bench time | 51.4 s in the ECO chip's release run and 60 s in its `--record` run beside other work (49 s in `make eco-bench`), over sign-off's 40 s note; the frozen bench takes 27.0 s |
@@ -97,7 +98,7 @@ time.
 | panel bus at 45% and 55% duty, slow | 0 ns | +0.804 setup, +2.190 hold | +0.791 setup, +2.183 hold | own check on the flow's extraction |
 | static IR drop | 3% | 0.75% (8.96 mV) | 0.75% (8.97 mV) | release runs |
 | power on the workload, typ | | 57.75 mW (9.57 ms) | 57.80 mW | release runs |
-| DRC | no marker | 0 (main deck with density; extra rules in `runs/extra_drc.rst`) | 0 | release runs |
+| DRC | no marker | 0 | 0 | release runs (main deck with density); the kit's extra rules too, 0 markers, on the GDS files of the `--record` runs (`runs/extra_drc.rst`) |
 | LVS | no mismatch | 0 | 0 | release runs |
 | antennas | no violation | 0 nets | 0 nets | release runs (pad inputs without LEF values are not checked) |
 | scan shift, routed netlist | every bit | 38,944 bits, 8 chains | 39,136 bits, 8 chains | release makes |
@@ -143,7 +144,7 @@ threads. `SIGNOFF_ARGS=--release` makes the release runs and
 | `make eco-source`, `eco-bench`, `eco-model`, `eco-mutants`, `eco-coverage` | the ECO's patched copy and its function checks |
 | `make handoff`, `make pad-list` | hand-off views of both chips under `build/handoff`, and the committed pad lists |
 | `make compare-builds OTHER=folder` | each stage against another build of the same commit (`FLOW_VARIANT=eco` for the ECO chip) |
-| `make extra-drc` | sign-off's drc with the kit's extra rules on both chips; run it with nothing else on the machine |
+| `make extra-drc` | sign-off's drc with the kit's extra rules on both chips, about 3 hours a chip and 7 GB for its largest part; run it with no flow, sign-off or CI run beside it |
 | `make report-limits`, `make power-groups` | worst core slew, load and fanout; register power by clock gating |
 
 `build/` may be a link to a cache folder. The project needs `signoff` (only
