@@ -106,7 +106,7 @@ time.
 | timing exceptions | a reason each | 15 exceptions, 116 excepted endpoints | 15 exceptions, 116 excepted endpoints | release runs; listed in the specification, section Clocks |
 | sign-off time and peak memory, -j 6 | | 62 min, 28.8 GB | 52 min, 29.8 GB | release runs |
 | whole build from an empty build folder | | 1 h 53 min to the sealed GDS at 6 threads, beside a second build | ECO flow 28 min after the frozen chip | release 1.2 build |
-| CI time | 20 minutes | 28.4 minutes (1,707 s, 11 passed, 0 failed), over the aim | | clean clone of 9e04197, empty build folder and home, nothing else running; the same tests took 20.7 minutes at e250dd8 beside a whole flow build, and 17.0 minutes at f04b396, so the machine's speed varies |
+| CI time | 20 minutes | 22.7 minutes (1,362 s, 11 passed, 0 failed), over the aim | | clean clone of 6980149, empty build folder and home, nothing else running; the same tests took 28.4 minutes at 9e04197, alone, and 17.0 minutes at f04b396, so the machine's speed varies |
 
 The kit's SRAM has its fast view characterized at -55 C, while the standard
 cells' fast corner is at -40 C. Sign-off's fast corner (fast_1p32V_m40C)
