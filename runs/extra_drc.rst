@@ -33,7 +33,10 @@ the chips ran side by side. The GDS files read (SHA-256):
   ``92c4c587e7507270c8465a13e9224476e17cc0da3808b1d4f4e5961c26b87b14``
 
 Sign-off's report of each run lists these digests among its inputs, as do
-the reports of the two ``--record`` runs.
+the reports of the two ``--record`` runs. The layout pictures of these GDS
+files are ``routed.png`` and ``routed_eco.png``: drawn again from this
+build, they were byte-identical to the committed ones
+(``runs/recorded_run_1_2.rst``).
 
 The frozen chip's run went from 06:52 to 09:55 UTC. The ECO chip's first
 run started at 06:52 beside it and a CI run of a clean clone; at 07:28 the

@@ -41,7 +41,9 @@ signoff-quetta` and `make signoff-eco` with `SIGNOFF_ARGS=--record` at
 e250dd8 gave SIGNOFF PASS with 29 and 30 checks, every own check passing and
 every figure equal to the release runs'. `runs/signoff.csv` comes from those
 two runs (`runs/recorded_run_1_2.rst`). The pad lists and hand-off summary of
-that build equal the committed ones.
+that build equal the committed ones. `make extra-drc`'s two runs on the GDS
+files of that build, started at db6d55a and ea5270f, passed sign-off's drc
+check with the kit's extra rules on both chips (`runs/extra_drc.rst`).
 
 | Closed | Run |
 |---|---|
